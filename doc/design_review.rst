@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show. A
+second review of the plan followed and is recorded in the same way. Each
+row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The SRAM supply rings sit under the macro's own met3 and met4
+       obstructions and are reachable only by via4 from met5. With met5
+       reserved and the macros turned by 90 degrees, no SRAM is powered,
+       and the grid, macro, LVS and IR checks fail.
+     - serious
+     - Macros stay unrotated (R0 top row, MX bottom row, MY allowed). The
+       block carries the chip grid's horizontal met5 straps across every
+       macro's vertical met4 rails. Signals stay on met1 to met4.
+     - sign-off grid, macros, lvs and ir at the first full pass; the
+       floorplan check holds macro orientation
+   * - R2
+     - Pass 2 with soft x0 in the interference terms diverges at 16
+       codes (spectral radius of the Jacobi step above 1 on most
+       channels), and pass 2 was worse than pass 1.
+     - serious
+     - Interference terms use QPSK decisions of x0 and of the previous
+       block's estimate. x0 stays soft as the base.
+     - model test of pass 2 against pass 1 at 8 and 16 codes; bench runs
+       workload and codes8 against the model
+   * - R3
+     - All lanes finish a block together. One symbol-memory write port
+       and a one-beat quantizer cannot take 16 results per lane in a
+       16-cycle tail, and a 3-lane build missed the cycle budget.
+     - serious
+     - A 16-entry result buffer per lane drains while the next block
+       accumulates. Each lane keeps its x0 values and the decisions it
+       needs. I and Q are quantized in the same cycle.
+     - bench workload (slot_latency_cycles) at the chosen lane count, and
+       one recorded run at 3 lanes
+   * - R4
+     - With one or two active codes, every lane needs a new operand B
+       each cycle, and lanes that share one read port cannot get it.
+     - serious
+     - The code loop has at least NUM_LANES slots, with idle slots that
+       do not accumulate, and the operand B reads of all lanes take turns
+       on one port.
+     - bench runs codes1 and codes2 against the model
+   * - R5
+     - Verdicts were taken unconditionally. A late passing verdict after a
+       core reset kept undefined estimates, and stray, repeated and
+       same-cycle verdicts had no defined outcome.
+     - serious
+     - A verdict counts only for a hypothesis whose last beat was sent
+       since the last accepted slot start and core reset. The first
+       passing one is kept within 3 cycles, every other one is dropped
+       and flagged. SYM_VALID tells software when the symbol memories can
+       be read.
+     - bench run verdict, with kept_* checked cycle by cycle
+   * - R6
+     - With pass 1 and pass 2 paired per block, a lane's first pass 2
+       block needs x0 of a block that another lane computes thousands of
+       cycles later.
+     - moderate
+     - Pass 1 runs over all 44 blocks of a hypothesis before pass 2
+       starts.
+     - bench workload against the model's segment boundaries
+   * - R7
+     - With one to three active codes, the first feedback read of a block
+       comes before the previous block's final estimate is written.
+     - moderate
+     - The previous block's decisions stay in the lane, so the feedback
+       has no memory round trip.
+     - bench runs codes1 and codes2 against the model
+   * - R8
+     - A core reset while the fabric holds a request made the core
+       perform a write that had already been answered with ERROR. A
+       fabric reset while the core holds an acknowledge let the next read
+       complete on the stale acknowledge.
+     - moderate
+     - After its own reset each side waits until the other side's signal
+       is low before it acts.
+     - bench run resets: each reset in the middle of an access, then an
+       access in the first cycle after the reset ends
+   * - R9
+     - With only the slave in reset and the master running, the slave's
+       idle response completes transfers that never reach the core.
+     - moderate
+     - rst_fabric_n is the AHB bus reset, shared with the master, which
+       drives IDLE during it.
+     - bench run resets, with the bench's master held in reset too
+   * - R10
+     - The reciprocal reads and writes, the shift test's reads of the
+       estimate and pass 1's reads of the reciprocals had no memory port.
+     - minor
+     - The memory table names them: reciprocals on xc port 1 and port 0,
+       the shift test on rsp0 port 1, the reciprocal word as operand A.
+     - bench workload
+   * - R11
+     - Most SRAM address and control pins lie on side edges away from the
+       data pins, and their 40 ps slew limit is met by no register at the
+       slow corner.
+     - minor
+     - Each port's address and control registers sit at the corner of
+       those pins. The constraints set a max transition there and the
+       sign-off configuration lists the pins with the reason.
+     - sign-off electrical at the first full pass
+   * - R12
+     - The SRAM has only a typical 25 C view. The one 100 C view of this
+       macro family reads 5.9 to 7.8 ns after the falling edge, which no
+       half-period read could meet.
+     - note
+     - No fix is possible in the design. Figures that rest on the typical
+       view are marked as estimates.
+     - the specification and the README state it
+   * - R13
+     - A shift test that decided each window as its energy formed would
+       need all 16 energies stored for a later compare against the
+       strongest energy.
+     - minor
+     - The shift test makes a second pass that recomputes each energy
+       after the strongest is known.
+     - the second functional change's patch size, counted at its run
+   * - Q1
+     - Not reached by the first review: whether the soft bits need a
+       45-degree rotation for the 1.28 Mcps QPSK mapping.
+     - open question
+     - Settled in the specification. The TDD mapping puts the four QPSK
+       points on the axes (00, 01, 10, 11 to +j, +1, -1, -j), so the soft
+       values are Re x + Im x and Im x - Re x, and decisions pick the
+       nearest axis point.
+     - model unit test of the four points; bench beats against the model
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The 23-chip matched filter also collects the head of the next
+       symbol, which pass 2 did not remove. With 16 equal codes, two equal
+       paths at delays 0 and 7 and no noise, about 9.6 dB of interference
+       stayed at any signal level.
+     - serious
+     - Pass 2 also subtracts R1[k][j] D(x0_j(n+1)), read through xc port 0
+       in the same cycles as conj(R1[j][k]) on port 1. Decision products
+       need no multiplier, so the cycle count does not change. Each lane
+       loads the decisions of the block after its segment at the start of
+       pass 2.
+     - model test of the two-path case with and without the term
+   * - S2
+     - A shift that carries M codes has a midamble with the power of all
+       M, so its window is sqrt(M) times each code's channel. Pass 2 then
+       cancels at the wrong level: with four codes on one shift nothing
+       is suppressed.
+     - serious
+     - The response builder scales each window by round(256/sqrt(M))/256,
+       where M is the number of codes in the shift's mask.
+     - model test of four codes on one shift with and without the gain
+   * - S3
+     - With rst_fabric_n through a reset synchronizer, the slave left
+       reset two cycles after the bus master, so a NONSEQ transfer in the
+       first cycle after the release was lost with an OKAY response.
+     - serious
+     - rst_fabric_n is released synchronously to clk_fabric, as the AHB
+       protocol requires, and resets the fabric logic directly. Its
+       recovery and removal are timed against clk_fabric.
+     - bench run resets, with a transfer in the first clk_fabric cycle
+       after the release
