@@ -485,3 +485,17 @@ Risks
 - Macro read data arrives after the falling edge, so the read, its wire
   and the capture share half a period. The capture flops sit at the
   macro's data pins.
+- The estimator is a plain cyclic correlator. Its taps are exact only
+  for a basic midamble whose chips, summed over each residue class
+  modulo 8, have no periodic autocorrelation away from lag 0. With random
+  midamble bits and all 16 shifts active, the aliasing error is about a
+  third of a tap, and pass 2 then does worse than pass 1. The model's
+  signal generator draws midambles with that property. The cell's real
+  basic midambles must be checked against it before the block is used
+  at full load.
+- The window of each code keeps all eight taps, so noise in the empty
+  taps breaks code orthogonality. In the model, pass 2 beats pass 1 at 16
+  codes only above about 11 dB of symbol SNR per code, and at 8 codes
+  above about 8 dB (model test ``test_detection.py``, 40 slots per load:
+  at 15 dB, 16 codes go from 0.096 to 0.060 and 8 codes from 0.045 to
+  0.015).
