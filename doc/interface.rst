@@ -121,13 +121,16 @@ empty CODE_MASK never becomes eligible.
   cycle. The transfer of a last beat in the same cycle makes the
   hypothesis eligible for it, and a smp_sof accepted in the same cycle
   ends the eligibility, so that verdict is dropped.
-- kept_valid falls when the next smp_sof is accepted and on a core reset.
+- kept_valid falls in the cycle after the next accepted smp_sof's
+  slot start (3 cycles after its port cycle) and at once on a core
+  reset.
 
 Register map
 ------------
 
 Registers are 32 bits wide and are reached by word accesses only. Bits
-not listed read as zero and ignore writes.
+not listed read as zero and ignore writes. Offset 0x003C is reserved: it
+reads as zero and ignores writes.
 
 =======  =============  ======  ===========================================================
 offset   register       access  fields
@@ -164,7 +167,7 @@ reset.
 - FLAGS bits are set by their events and cleared by writing 1. An event
   in the same cycle as the write of 1 to its bit leaves the bit set.
 - irq is high while IRQ_EN is set and any FLAGS bit is set. It follows
-  the register through two clk_fabric flops.
+  the registers through one clk_core flop and two clk_fabric flops.
 - ACTIVE_SHIFTS, ENERGY_MAX and NOISE are written by the shift test,
   ACTIVE_CODES by the allocation, and VERDICT by accepted verdicts
   (cleared when a slot starts).
@@ -176,8 +179,9 @@ Memories
 Memory m (0 to 7: smp0, smp1, rsp0, rsp1, xc0, xc1, sym0, sym1) is
 mapped at 0x8000 + 0x800 m, word w at byte offset 4w. Byte, halfword and
 word accesses are allowed when aligned to their size. A write changes
-only the addressed bytes. A read returns the addressed bytes on their
-byte lanes of ahb_hrdata.
+only the addressed bytes. A read returns the whole word on ahb_hrdata,
+so the addressed bytes are on their byte lanes and the other lanes carry
+the rest of the word.
 
 Memory contents after a slot:
 
@@ -207,7 +211,7 @@ transfers, and cycles without ahb_hsel, get a zero-wait OKAY.
   when:
 
   - the core is in reset or has not yet left it,
-  - the address is not mapped (0x0040 to 0x7FFF),
+  - the address is not mapped (0x0040 to 0x7FFF and 0xC000 to 0xFFFF),
   - ahb_hsize is 3 or more, or the access is not aligned to its size,
   - a register is accessed with a size other than word,
   - a memory is accessed while a slot is in progress,
@@ -237,13 +241,17 @@ rst_core_n asserted           slot, capture and engine stop at once, sb_valid an
                               clears, memory contents become undefined. AHB transfers end
                               with ERROR from then until the core has left reset.
 rst_core_n released           the core leaves reset two clk_core edges later. It takes no
-                              AHB request until it has seen the fabric's request low, so a
-                              request from before the reset is never served.
+                              AHB request until it has seen the fabric's request low for 12
+                              clk_core cycles, so a request from before the reset is never
+                              served. The fabric side answers ERROR until it sees the core
+                              ready, about 250 ns after the release.
 rst_fabric_n asserted         the transfer in progress ends without a response. The core
                               completes any access it holds and keeps running the slot.
 rst_fabric_n released         the slave takes a transfer in the first clk_fabric cycle after
                               the release. It raises no request until it has seen the core's
-                              acknowledge low, so a stale acknowledge never completes it.
+                              acknowledge low for 12 clk_fabric cycles, so a stale acknowledge
+                              never completes it. That first transfer has about 19 more wait
+                              states than usual.
 ============================  ===============================================================
 
 While the core is in reset, the sample port takes no sample, sb_valid

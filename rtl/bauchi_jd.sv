@@ -434,7 +434,7 @@ module bauchi_jd
     .vd_hyp     (vd_hyp),
     .vd_pass    (vd_pass),
     .slot_start (slot_start),
-    .hyp_sent   (hyp_sent),
+    .hyp_sent   (hyp_sent & {2{|cfg_code_mask}}),
     .kept_valid (kept_valid),
     .kept_hyp   (kept_hyp),
     .dropped    (verdict_dropped),

@@ -1,0 +1,163 @@
+bauchi_jd integration notes
+===========================
+
+bauchi_jd is one flat hard block on sky130hd. It sits in a 4:1 strip
+between the RF front end to the north and the channel decoder to the
+south, takes samples on clk_core, sends soft bits and takes verdicts on
+clk_core, and is set up by software over a 32-bit AHB-Lite slave on
+clk_fabric. Its ports and registers are specified in "bauchi_jd
+interface", and its design in "bauchi_jd specification". These notes
+hold what the chip needs to place, clock, reset, power and test the
+block.
+
+Clocks
+------
+
+=========== ====================== ============================================
+clock       period                 used for
+=========== ====================== ============================================
+clk_core    12.207 ns (81.92 MHz)  samples, soft bits, verdict, all eight SRAMs
+clk_fabric  19.23 ns (52 MHz)      the AHB-Lite slave and irq
+=========== ====================== ============================================
+
+- The two clocks are asynchronous, and the chip needs no phase or
+  frequency relation between them. Every crossing inside the block goes
+  through its own request and acknowledge handshake and two-flop
+  synchronizers, so no timed path joins the two clocks at the block
+  boundary. The chip constrains them as asynchronous clock groups.
+- clk_core is 64 times the chip rate. The slot's latency budget is
+  counted in clk_core cycles, so it holds in time only at this frequency.
+- In scan shift both clocks run at 20 MHz (50 ns).
+- Both clocks enter on the west side. The block builds its own trees
+  behind them, including the clock gates of the idle units.
+
+Resets
+------
+
+============= ======== =====================================================
+reset         active   assertion and release
+============= ======== =====================================================
+rst_core_n    low      asserted and released asynchronously. The block
+                       synchronizes the release to clk_core, and the core
+                       leaves reset on the second clk_core edge after it.
+rst_fabric_n  low      the AHB bus reset HRESETn. Asserted asynchronously,
+                       released synchronously to clk_fabric.
+============= ======== =====================================================
+
+- rst_fabric_n resets the slave directly, without a synchronizer, so the
+  slave leaves reset at the same edge as the bus master and takes a
+  transfer in the first clk_fabric cycle after the release. The chip must
+  therefore release it from a flop on clk_fabric, as AHB requires. Its
+  recovery and removal are timed against clk_fabric at the block pin.
+- rst_fabric_n must be the same reset that holds the bus master. The
+  master has to drive IDLE while the slave is in reset, because the
+  slave's idle response would otherwise complete transfers that never
+  reach the core.
+- Either reset can be applied alone at any time. A core reset alone ends
+  the slot and turns every AHB transfer into an ERROR response until the
+  core is ready again, which the slave sees within about 250 ns of the
+  release. A fabric reset alone ends the transfer on the bus and leaves
+  the slot running.
+
+Port timing budgets
+-------------------
+
+The budgets are the share of the clock period that the chip uses outside
+the block, as input or output delay at the block pin. The block closes its
+own paths against them at the slow corner (ss, 1.60 V, 100 C).
+
+===================== ========== ========= =======
+ports                 clock      direction budget
+===================== ========== ========= =======
+smp_*                 clk_core   in        4.9 ns
+vd_*, sb_ready        clk_core   in        6.1 ns
+sb_* outputs, kept_*  clk_core   out       5.5 ns
+ahb_* inputs          clk_fabric in        10.6 ns
+ahb_* outputs, irq    clk_fabric out       10.6 ns
+===================== ========== ========= =======
+
+- Every output of the block comes from a flop, and no input reaches an
+  output through logic, so the chip can time each side on its own.
+- irq is a level, already synchronized to clk_fabric.
+- The AHB budget is large because the bus bridge is far from the block.
+  The slave inserts wait states for every transfer (typically 8 to 12
+  clk_fabric cycles), so the bus sees no core timing.
+
+Pin sides
+---------
+
+=========== ===================================================================
+side        ports
+=========== ===================================================================
+north       smp_valid, smp_sof, smp_i, smp_q, over the centre of the edge
+south       sb_valid, sb_ready, sb_hyp, sb_code, sb_sym, sb_soft_i, sb_soft_q,
+            sb_last, vd_valid, vd_hyp, vd_pass, kept_valid, kept_hyp, under the
+            centre of the edge
+west        clk_core, clk_fabric, rst_core_n, rst_fabric_n, ahb_*, irq,
+            scan_en, test_mode, scan_in, scan_out
+east        none
+=========== ===================================================================
+
+Power and routing
+-----------------
+
+- Signals and clocks of the block use met1 to met4 only. Over the block
+  the chip routes nothing but its met5 supply straps.
+- The block's own grid is met1 rails and met4 straps. The SRAM supply
+  rings can be reached only by via4 from met5, so the block carries the
+  chip grid's horizontal met5 straps across its whole area. These straps
+  are the block's supply pins, and the block draws nothing else on met5.
+- The chip grid must continue the straps at the west and east edges of
+  the block, at the same layer, pitch and width.
+
+================================== ==============================
+item                               value
+================================== ==============================
+supply pin layer                   met5, horizontal straps
+strap pitch and width              see the floorplan notes
+feed points                        west and east ends of each strap
+================================== ==============================
+
+Static IR drop
+--------------
+
+The drops of the levels of a hierarchy add, so the chip's budget is shared
+between them. The block takes 3% of the supply per rail, measured from
+the feed points at the west and east ends of its met5 straps to every cell
+and SRAM pin, with each SRAM drawing 3 mW. The drop of the chip grid up to
+those feed points is not in the block's share and must come out of the
+chip's own.
+
+SRAM timing views
+-----------------
+
+The SRAM macro (sky130_sram_2kbyte_1rw1r_32x512_8) has only a typical
+25 C timing view. The block's timing at the slow corner takes the macro's
+typical read time with the sign-off derate applied, so every figure that
+rests on the macro, in these notes, in the hand-off timing views and in
+the run records, is an estimate. Inside the block the macro sets the read
+paths, which have half a clk_core period from the falling edge to the
+capture flops. No port timing of the block depends on the macro.
+
+Scan
+----
+
+========================= ===========================================
+item                      value
+========================= ===========================================
+chains                    8, scan_in[7:0] to scan_out[7:0]
+chains on clk_core        7 (chains 0 to 6)
+chains on clk_fabric      1 (chain 7)
+shift frequency           20 MHz on both clocks
+shift controls            scan_en = 1, test_mode = 1
+functional mode           scan_en = 0, test_mode = 0
+========================= ===========================================
+
+- No chain crosses between the clock domains.
+- test_mode bypasses the core reset synchronizer, so rst_core_n controls
+  the core flops directly during test. rst_fabric_n is direct in every
+  mode.
+- scan_en is also the test enable of every clock gate, so all gated
+  clocks run during shift.
+- The chains are stitched after placement. In functional mode scan_out
+  carries no meaning.
