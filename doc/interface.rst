@@ -67,6 +67,9 @@ read only with smp_valid.
   last soft bit has been accepted, or until a core reset.
 - The next 863 valid samples are chips 1 to 863. Samples beyond chip 863
   are ignored.
+- The slot is no longer in progress for a smp_sof in the cycle in which
+  the last beat of its hypothesis 1 is transferred, so that smp_sof
+  starts the next slot.
 - A sample with smp_sof while a slot is in progress starts nothing and
   sets FLAGS.SOF_DROPPED. If the slot is still being captured, the sample
   is taken as its next chip.

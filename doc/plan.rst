@@ -57,9 +57,10 @@ chips are m[i] = (1 - 2 beta[i]) j^i, so each is +1, -1, +j or -j. The
 estimate is the cyclic correlation of the last 128 midamble chips with
 the basic midamble::
 
-    h[tau] = ( sum over i = 0..127 of r[368 + i] conj(m[(i - tau) mod 128]) ) >>> 3
+    h[tau] = sat16( ( sum over i = 0..127 of r[368 + i] conj(m[(i - tau) mod 128]) ) >>> 3 )
 
-for tau = 0 to 127. The sum fits 19 bits, so h fits 16 bits without
+for tau = 0 to 127. The sum fits 20 bits. Only 128 samples of -2048 with
+matching signs give +2^18, the one sum whose shifted value needs the
 saturation. Multiplying by conj(m) is an add, a subtract or a swap of
 parts, so the estimator has no multiplier. h[tau] is stored in rsp0 at
 word 384 + tau.

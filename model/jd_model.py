@@ -130,7 +130,7 @@ def channel_estimate(samples, midamble):
     index = (np.arange(MIDAMBLE_LENGTH)[None, :] - np.arange(MIDAMBLE_LENGTH)[:, None]) % MIDAMBLE_LENGTH
     reference = conj(chips[index])
     total = cmul(received[None, :, :], reference).sum(axis=1)
-    return total >> 3
+    return sat(total >> 3, 16)
 
 
 # SHIFT ENERGY TEST

@@ -35,7 +35,7 @@ def scalar_slot(samples, config):
     h = []
     for tau in range(128):
         total = cx_sum([cx_mul(r[368 + i], cx_conj(m[(i - tau) % 128])) for i in range(128)])
-        h.append((total[0] >> 3, total[1] >> 3))
+        h.append((clamp(total[0] >> 3, 16), clamp(total[1] >> 3, 16)))
 
     # shift test
     a = [(v[0] >> 4) ** 2 + (v[1] >> 4) ** 2 for v in h]
