@@ -246,8 +246,12 @@ rst_core_n asserted           slot, capture and engine stop at once, sb_valid an
 rst_core_n released           the core leaves reset two clk_core edges later. It takes no
                               AHB request until it has seen the fabric's request low for 12
                               clk_core cycles, so a request from before the reset is never
-                              served. The fabric side answers ERROR until it sees the core
-                              ready, about 250 ns after the release.
+                              served. The core is ready 14 clk_core cycles after the
+                              release (with the fabric's request low), and the fabric side
+                              sees it 2 to 3 clk_fabric cycles later, about 230 ns in all.
+                              Until then every access ends with ERROR. Software waits at
+                              least 300 ns after the release, or repeats a read until it
+                              completes with OKAY.
 rst_fabric_n asserted         the transfer in progress ends without a response. The core
                               completes any access it holds and keeps running the slot.
 rst_fabric_n released         the slave takes a transfer in the first clk_fabric cycle after

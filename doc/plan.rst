@@ -458,23 +458,42 @@ last soft bit, with 16 active codes in both hypotheses, the full code
 mask and sb_ready high. Everything before the passes runs while data half
 2 is captured, at one chip every 64 cycles.
 
+Pass 2 pairs its terms on the two xc ports. The first sweep reads
+R0[k][j] on port 1 and conj(R1[j][k]) on port 0, N x N slots for N
+active codes. The second sweep reads two R1[k][j] entries of the next
+block's terms at once, N x ceil(N/2) slots. A block of pass 2 is
+therefore 384 code slots at 16 codes instead of 512.
+
 ===========================================================  =========
-work (NUM_LANES = 4, 16 codes)                               cycles
+work (16 codes)                                              cycles
 ===========================================================  =========
 available from chip 495 to chip 863, 368 x 64                23,552
-channel estimate, 16 passes x 128 chips                      2,048
-shift test, two passes of 128 taps                           about 300
-allocation, 32 map reads                                     about 40
-responses, 2 x 16 x (8 window reads + 23 chips + latency)    about 1,100
-cross-correlation, 2 x 4 column groups x 30 taps x 16 codes  3,840
-reciprocals, 32 x about 20                                   640
-pass 1 per block, 23 x 16 + 16                               384
-pass 2 per block, 2 x 16 x 16 + 16                           528
-both passes, 2 x 11 x 912, plus fill and drain               about 20,300
+channel estimate, 16 passes x 128 chips (measured)           2,062
+shift test, two passes of 128 taps (measured)                283
+allocation, 32 map reads (measured)                          39
+responses, 14 + 23 per code, both hypotheses (measured)      754
+cross-correlation, 2 x ceil(16 / L) column groups x 30 taps  2 x 6 x 480 at L = 3
+reciprocals, 32 x about 23                                   about 740
+pass 1 per block, 23 x 16 + 16 scaling slots                 384
+pass 2 per block, 16 x 16 + 16 x 8 + 16 scaling slots        400
 ===========================================================  =========
 
-At 3 lanes the passes take 2 x 15 x 912 = 27,360 cycles plus fill and
-drain, 9% under the budget. At 6 lanes they take about 14,600.
+The passes of both hypotheses take 2 x ceil(44 / L) blocks of about 800
+code slots, plus the pipeline fill, the x0 loads and the drain of each
+block:
+
+=====  =========================  =============================================
+lanes  estimate (2 x S x 784)     measured, last chip to last beat (unit bench)
+=====  =========================  =============================================
+3      23,520                     24,306
+4      17,248                     18,188
+5      14,112                     15,114
+6      12,544                     13,690
+=====  =========================  =============================================
+
+NUM_LANES is 3. The first synthesis with 4 lanes gave 56,100 cells, and
+3 lanes comes nearest the planned size of about 36,000 (runs/ records both
+counts). At 3 lanes the slot takes 24,306 cycles, 19% under the budget.
 
 Risks
 -----

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 from dataclasses import dataclass
 
 import numpy as np
@@ -9,6 +10,16 @@ import jd_model as jd
 import slot_gen as gen
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+TOP_RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "bauchi_jd.sv")
+
+
+def rtl_lanes():
+    """NUM_LANES as the top's parameter default sets it, so the cases follow the RTL."""
+    with open(TOP_RTL) as source:
+        found = re.search(r"parameter\s+int\s+NUM_LANES\s*=\s*(\d+)", source.read())
+    if not found:
+        raise SystemExit("NUM_LANES not found in " + TOP_RTL)
+    return int(found.group(1))
 
 
 def on_shifts(shifts):
@@ -133,9 +144,11 @@ def build_case(spec, lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases of bauchi_jd.")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=None)
     parser.add_argument("--out", default=CASES_DIR)
     arguments = parser.parse_args()
+    if arguments.lanes is None:
+        arguments.lanes = rtl_lanes()
 
     for spec in CASES:
         files, summary = build_case(spec, arguments.lanes)

@@ -2,7 +2,7 @@
 module bauchi_jd
   import jd_pkg::*;
 #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_fabric,
