@@ -1,0 +1,36 @@
+# TOOL COMMANDS
+SYNTH      = gatesyn
+PNR        = laypnr
+EQUIV      = eqcheck
+VIEWER     = openroad
+SIGNOFF    = signoff
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+# synth_run OUTDIR: synthesis of the RTL into OUTDIR
+define synth_run
+	$(SYNTH) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+endef
+
+# pnr_run SCRIPT LOG: one layout stage in a fresh session
+define pnr_run
+	$(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# view_run SCRIPT LOG: pictures from a DEF with the open tool
+define view_run
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The reference leaves out scan_out, and the netlist copy turns it into a wire,
+# because the chains drive it only after layout.
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(DESIGN_NAME) --lib $(SLOW_LIB) --lib $(SRAM_LIB) $(if $(NUM_LANES),-G NUM_LANES=$(NUM_LANES)) \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(VERILOG_FILES) > $(1)/ref.log 2>&1
+	python3 tools/drop_port.py scan_out $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	python3 tools/equiv_job.py $(1)/in $(DESIGN_NAME) $(SLOW_LIB) $(SRAM_LIB) > $(1)/job.yaml
+	cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
