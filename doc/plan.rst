@@ -472,7 +472,7 @@ channel estimate, 16 passes x 128 chips (measured)           2,062
 shift test, two passes of 128 taps (measured)                283
 allocation, 32 map reads (measured)                          39
 responses, 14 + 23 per code, both hypotheses (measured)      754
-cross-correlation, 2 x ceil(16 / L) column groups x 30 taps  2 x 6 x 480 at L = 3
+cross-correlation, 2 x ceil(16 / L) groups x 30 taps x 16     5,760 at L = 3
 reciprocals, 32 x about 23                                   about 740
 pass 1 per block, 23 x 16 + 16 scaling slots                 384
 pass 2 per block, 16 x 16 + 16 x 8 + 16 scaling slots        400
@@ -519,3 +519,131 @@ Risks
   above about 8 dB (model test ``test_detection.py``, 40 slots per load:
   at 15 dB, 16 codes go from 0.096 to 0.060 and 8 codes from 0.045 to
   0.015).
+
+Floorplan
+---------
+
+The block is one rectangle of 4:1 between the front end in the north and
+the decoder in the south. Eight SRAMs stand in two rows, hypothesis 0's
+memories west of the centre and hypothesis 1's east of it, and the lanes
+and the sequencer fill the centre. The figures below come from the
+netlist at NUM_LANES = 3 (47,400 cells, 0.596 mm2 of cells) and follow it
+until the outline is frozen.
+
+=====================  ======================  =========================================
+item                   size (um)               derivation
+=====================  ======================  =========================================
+core area              6.24 mm2                (0.596 + 8 x 0.2845) mm2 / 0.46
+die                    5048.50 x 1262.08       width 4 x height, margins of 10 um
+core                   5028.26 x 1240.32       die less the margins, 456 rows
+SRAM rows              416.54 each             the macro's height
+channel                197.56                  port 0 buses, below
+bands                  104.68 south, 105.00    what the rows and channel leave
+edge strips            75.44 west and east     port 1 side pins, AHB logic in the west
+column gaps            60.26                   port 0 side pins of both columns
+centre                 2024.46                 what the columns leave
+=====================  ======================  =========================================
+
+The core holds the synthesized cells and the SRAMs at 46% (46.05% after
+rounding to rows and sites). Taps, scan flops and placement repairs bring
+the placed block to 50%.
+
+Rows and channel
+~~~~~~~~~~~~~~~~
+
+Port 0 of all four memories of a group leaves through its channel, and all
+of it passes the channel's mouth at the centre: 4 x (32 + 32 data, 4 mask,
+9 address, 2 control) = 316 nets, 335 with their neighbours as placed.
+Horizontal wires there run on met3 (0.68 um pitch, 90% usable after the
+router's reserve, 1.32 tracks per um) and partly on met1, which the port
+registers' rows share (about 0.8 tracks per um). That is about 2.1 tracks
+per um, so the buses need some 160 um, and the strips of port registers
+along both macros take 22 um each.
+
+- On the first netlists (four lanes), a global route with the 100 um
+  channel of the first plan overflowed by 18,123 tracks, at 192% of
+  capacity at the mouth, and one with 149 um by 4,985. The present
+  netlist with 197.56 um overflows by 929 tracks, with no spot over 100%.
+- The bands carry only port 1 (32 data and about 10 address and control
+  nets per memory), so 105 um holds them with room.
+- Each top edge lies 0.8 um above a multiple of 6.9 um, where the router
+  reaches the edge pins best. The channel is rounded up to keep both rows
+  on that grid (416.54 + 197.56 = 89 x 6.9).
+
+Memories
+~~~~~~~~
+
+The top row is upright and the bottom row flipped in y, so port 0 of both
+rows opens onto the channel and port 1 onto the bands. A memory is also
+mirrored in x where that turns its nine port 0 side pins towards its
+column gap, so the port 0 registers of a group meet where gap and channel
+cross, and the inner columns turn port 1's side pins to the centre.
+
+======  =====  ===========  ======  ===========
+memory  index  column       row     orientation
+======  =====  ===========  ======  ===========
+smp0    0      west outer   top     MY
+rsp0    2      west inner   top     R0
+sym0    6      west outer   bottom  R180
+xc0     4      west inner   bottom  MX
+rsp1    3      east inner   top     MY
+smp1    1      east outer   top     R0
+xc1     5      east inner   bottom  R180
+sym1    7      east outer   bottom  MX
+======  =====  ===========  ======  ===========
+
+- The registers that the wrapper puts at each SRAM pin must stand next to
+  it. Placement alone left them anywhere between pin and logic, so each
+  pin's net weighs 20 times a plain net. As placed, 117 to 121 of the 121
+  pins of each memory are driven or read by their own register, at a mean
+  distance of 12 to 15 um.
+- A partial blockage of 15% covers the middle of each channel during
+  global placement and keeps other logic out, leaving the strips along the
+  macros to the port registers. Rows stop 2 um short of every macro.
+
+Pins
+~~~~
+
+=====  ========================================  ============================
+side   ports                                     where
+=====  ========================================  ============================
+north  smp_*                                     over the centre
+south  sb_*, vd_*, kept_*                        over the centre
+west   clocks, resets, AHB-Lite, irq, test pins  whole edge, scan pairs spread
+=====  ========================================  ============================
+
+Signal pins are on met2 (north and south) and met3 (west).
+
+Supply grid
+~~~~~~~~~~~
+
+The cells' VPWR and VGND and the SRAMs' vccd1 and vssd1 are one net pair,
+vccd1 and vssd1.
+
+- Met1 rails of 0.48 um run along every row.
+- Met4 straps of 1.6 um, 40.48 um apart for each net, stand wherever there
+  are rows and never over a macro. Each column gap holds at least one pair.
+- Met5 straps belong to the chip grid. They are 3.2 um wide, 54.4 um apart
+  for each net (a strap every 27.2 um, the nets alternating), run
+  horizontally across the whole die (23 of each net), and are the block's
+  supply pins. They cross each SRAM's vertical met4 supply rails and join
+  them by via4, the only way into the SRAM's rings.
+
+The chip grid feeds the met5 straps at their west and east ends only. At
+the typical corner the block draws about 105 mW, 81 mW in its cells at the
+timer's default activity and 3 mW in each SRAM, which is 58 mA on each
+rail. A strap fed at both ends and loaded evenly drops I R L / 8 at its
+middle, so the 23 straps together drop
+0.058 A x 0.0285 ohm x 5048 um / (8 x 23 x 3.2 um) = 14 mV, or 0.8%. The
+centre draws more than the ends, and the analysis of the placed block
+gives 16.9 mV (0.94%) at worst, against 54 mV (3%). Met4, met1 and the
+vias add under 0.1 mV. The figure rests on the default activity, not on
+the workload, and is an estimate until sign-off measures it.
+
+Scan
+~~~~
+
+Eight chains are stitched by place after global placement: seven on
+clk_core of 1,933 or 1,934 flops and one on clk_fabric of 119. Each chain
+keeps to one clock, every synchronizer's first stage is followed by its
+second stage, and no chain ends on a first stage.

@@ -1,0 +1,129 @@
+BUILD_DIR = build/bauchi_jd
+B         = $(BUILD_DIR)
+
+include flow/config.mk
+include tools/tools.mk
+
+NETLIST   = $(B)/synth/$(DESIGN_NAME).v
+FLOW_LIB  = flow/setup.tcl flow/save.tcl
+
+.PHONY: all synth floorplan power gplace place congestion ir images equiv early ci-checks \
+        check-floorplan check-floorplan-bad ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# STAGE INPUTS BY CONTENT
+# Each stage has a hash of everything it reads. The hash file changes only when
+# that content changes, so a stage reruns on new content and never on a new date.
+define hash
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+settings = printf '%s\n' $(foreach v,$(1),'$(v)=$($(v))')
+
+# RUN-TIME KIT VIEWS
+$(B)/kit/inputs.sha: FORCE
+	$(call hash, sha256sum $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) flow/kit_views.tcl)
+
+$(SRAM_LIB) $(SRAM_LEF) &: $(B)/kit/inputs.sha
+	tclsh flow/kit_views.tcl $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(B)/kit
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(B)/synth/inputs.sha: $(SRAM_LIB) FORCE
+	$(call hash, sha256sum $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SRAM_LIB); $(call settings,$(SYNTH_VARS)))
+
+$(NETLIST): export SYNTH_DIR = $(B)/synth
+$(NETLIST): $(B)/synth/inputs.sha
+	rm -rf $(B)/synth/stages
+	$(call synth_run,$(B)/synth)
+	@grep -h "^cells\|^area\|^registers" $(B)/synth/synth_results.txt
+
+# LAYOUT STAGES
+# stage NAME, INPUT, SCRIPTS, SETTINGS: a stage that reads INPUT and saves build/NAME
+define stage
+$(B)/$(1)/inputs.sha: $(2) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$$(call hash, sha256sum $(2) $(3) $(FLOW_LIB) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(4)))
+
+$(B)/$(1)/$(DESIGN_NAME).odb: export STAGE_INPUT = $(2)
+$(B)/$(1)/$(DESIGN_NAME).odb: export STAGE_DIR = $(B)/$(1)
+$(B)/$(1)/$(DESIGN_NAME).odb: $(B)/$(1)/inputs.sha
+	$$(call pnr_run,$(firstword $(3)),$(B)/$(1)/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan_swap.tcl,$(FLOORPLAN_VARS)))
+$(eval $(call stage,power,$(B)/floorplan/$(DESIGN_NAME).odb,flow/power.tcl,$(POWER_VARS)))
+$(eval $(call stage,gplace,$(B)/power/$(DESIGN_NAME).odb,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(GPLACE_VARS)))
+$(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,$(DPLACE_VARS)))
+
+floorplan: $(B)/floorplan/$(DESIGN_NAME).odb
+power:     $(B)/power/$(DESIGN_NAME).odb
+gplace:    $(B)/gplace/$(DESIGN_NAME).odb
+place:     $(B)/dplace/$(DESIGN_NAME).odb
+
+# CHECKS AND VIEWS
+congestion: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).odb
+congestion: export STAGE_DIR = $(B)/congestion
+congestion: place
+	@mkdir -p $(B)/congestion
+	$(call pnr_run,flow/congestion.tcl,$(B)/congestion/congestion.log)
+	@sed -n '/Final congestion report/,/^Total/p' $(B)/congestion/summary.txt
+
+ir: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).odb
+ir: export STAGE_DIR = $(B)/ir
+ir: place
+	@mkdir -p $(B)/ir
+	$(call pnr_run,flow/ir_drop.tcl,$(B)/ir/ir.log)
+	@cat $(B)/ir/summary.txt; grep -h "Net  \|Worstcase IR drop\|Percentage drop" $(B)/ir/vccd1.txt $(B)/ir/vssd1.txt
+
+images: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).def
+images: export STAGE_DIR = $(B)/images
+images: place
+	@mkdir -p $(B)/images
+	$(call view_run,flow/images.tcl,$(B)/images/images.log)
+
+ci-checks: export STAGE_INPUT = $(B)/gplace/$(DESIGN_NAME).odb
+ci-checks: export STAGE_DIR = $(B)/gplace
+ci-checks: gplace
+	@mkdir -p $(B)/gplace
+	@$(PNR) -exit flow/ci_checks.tcl > $(B)/gplace/ci_checks.log 2>&1; status=$$?; \
+	  cat $(B)/gplace/ci_checks.txt 2>/dev/null || tail -20 $(B)/gplace/ci_checks.log; exit $$status
+
+equiv: gplace
+	$(call equiv_run,$(realpath build)/bauchi_jd/equiv,$(B)/gplace/$(DESIGN_NAME).v,$(B)/synth/stages)
+
+early: gplace
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --early $(B)/gplace/$(DESIGN_NAME).def
+
+check-floorplan: export STAGE_INPUT = $(B)/gplace/$(DESIGN_NAME).odb
+check-floorplan: export SYNTH_NETLIST = $(NETLIST)
+check-floorplan: gplace
+	$(call pnr_run,scripts/check_floorplan.tcl,$(B)/gplace/check_floorplan.log)
+	@cat $(B)/gplace/check_floorplan.log | grep -v "^generated-by"
+
+# The faulty floorplan in tests/ must fail the check, with each fault named.
+check-floorplan-bad: export STAGE_INPUT = tests/cases/floorplan_faults/$(DESIGN_NAME).def
+check-floorplan-bad: export SYNTH_NETLIST = tests/cases/floorplan_faults/$(DESIGN_NAME).v
+check-floorplan-bad: $(SRAM_LEF)
+	@mkdir -p $(B)/tests
+	@if $(PNR) -exit scripts/check_floorplan.tcl > $(B)/tests/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	@grep "^FAIL" $(B)/tests/check_floorplan_bad.log
+	@while read -r fault; do \
+	  grep -qF -- "$$fault" $(B)/tests/check_floorplan_bad.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done < tests/cases/floorplan_faults/expected.txt
+	@echo "check_floorplan named all $$(wc -l < tests/cases/floorplan_faults/expected.txt) planted faults"
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) gplace && $(MAKE) ci-checks && $(MAKE) equiv && $(MAKE) early && $(MAKE) check-floorplan; \
+	status=$$?; echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+clean:
+	rm -rf $(B)
+
+FORCE:
