@@ -114,7 +114,11 @@ Power and routing
 item                               value
 ================================== ==============================
 supply pin layer                   met5, horizontal straps
-strap pitch and width              see the floorplan notes
+strap width                        3.2 um
+strap pitch                        54.4 um for each net, 27.2 um
+                                   between neighbouring straps
+vccd1 strap centres                y = 24.48 + 54.4 n um (23 straps)
+vssd1 strap centres                y = 51.68 + 54.4 n um (23 straps)
 feed points                        west and east ends of each strap
 ================================== ==============================
 
