@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow
+corner (ss 1.60 V 100 C, 5% OCV, 3% setup uncertainty) unless the row says
+otherwise. Hold before the clock tree is at ideal clocks. Overflow is the
+global router's count of overflowing tracks. Cell area leaves out the
+SRAMs. Each run's record is the .rst file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - clk_core WNS / TNS (ns)
+     - clk_fabric WNS / TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - utilization
+   * - sizing_4_lanes (sizing.rst)
+     - 2026-12-21
+     - synthesis
+     - -3.61 / -2957 (netlist, before repair)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 0.717 (56,123 cells)
+     - not placed
+   * - channel_100um (channel.rst)
+     - 2026-12-21
+     - global placement
+     - not recorded
+     - not recorded
+     - not run
+     - 18,123
+     - not run
+     - 0.717
+     - not recorded
+   * - channel_149um (channel.rst)
+     - 2026-12-21
+     - global placement
+     - not recorded
+     - not recorded
+     - not run
+     - 4,985
+     - not run
+     - 0.717
+     - not recorded
+   * - place_4_lanes (sizing.rst)
+     - 2026-12-21
+     - detailed placement
+     - +0.594 / 0
+     - +4.303 / 0
+     - -0.000 (ideal clocks)
+     - not run
+     - not run
+     - 0.717 (56,123 cells)
+     - 51%
+   * - place_3_lanes (placement.rst)
+     - 2026-12-21
+     - detailed placement
+     - +0.484 / 0
+     - +4.600 / 0
+     - -0.000 (ideal clocks)
+     - 929
+     - not run
+     - 0.596 (47,400 cells)
+     - 50%
