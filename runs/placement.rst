@@ -39,4 +39,7 @@ mode timing (shift was held only by the early sign-off check). The drop
 and the SRAM-related slack are estimates, since the SRAM has only a
 typical view.
 
+The picture is the placement view that flow/images.tcl draws (make images),
+scaled to 1200 pixels wide with ImageMagick.
+
 .. image:: placement.png
