@@ -34,3 +34,10 @@ define equiv_run
 	python3 tools/equiv_job.py $(1)/in $(DESIGN_NAME) $(SLOW_LIB) $(SRAM_LIB) > $(1)/job.yaml
 	cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
+
+# SIMULATION
+SIM = poppy
+
+# sim_run TOP FILELIST: four states, with the kit's functional cell models and
+# no timing
+sim_run = $(SIM) sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps -f $(2)
