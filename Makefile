@@ -127,3 +127,64 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# SCAN, RESET AND CLOCK CHECKS
+# Each reads what the flow has built and builds nothing itself. SCAN_NETLIST and
+# CLOCK_DB move to the routed views once routing exists.
+CHECKS            = $(B)/checks
+SCAN_NETLIST     ?= $(B)/dplace/$(DESIGN_NAME).v
+SCAN_CHAIN_REPORT = $(B)/gplace/scan_chains.txt
+CLOCK_DB         ?= $(B)/dplace/$(DESIGN_NAME).odb
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-report
+
+scan-shift:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@tclsh scripts/scan_shift.tcl check $(SCAN_NETLIST) $(CHECKS)/scan \
+	  "$(call sim_run,scan_shift_tb,$(CHECKS)/scan/files.f)" $(SCAN_CHAIN_REPORT)
+
+# Three planted faults, on chains 2, 5 and 6, must each be found.
+SCAN_FAULTS = "^FAIL chain 2 traced: .*placement recorded" "^FAIL chain 2 shifted" \
+              "^FAIL chain 5 traced: .*ends on the constant 1.b0" "^FAIL chain 5 shifted" \
+              "^PASS chain 6 traced" "^FAIL chain 6 shifted" "^FAIL every scan flop on one chain" \
+              "^PASS chain 7 shifted" "^scan-shift: [0-9]+ passed, [1-9][0-9]* failed$$"
+
+scan-shift-bad:
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-bad: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_bad
+	@tclsh scripts/scan_shift.tcl break $(SCAN_NETLIST) $(CHECKS)/scan_bad/$(DESIGN_NAME).v
+	@if tclsh scripts/scan_shift.tcl check $(CHECKS)/scan_bad/$(DESIGN_NAME).v $(CHECKS)/scan_bad \
+	    "$(call sim_run,scan_shift_tb,$(CHECKS)/scan_bad/files.f)" $(SCAN_CHAIN_REPORT) \
+	    > $(CHECKS)/scan_bad/check.log 2>&1; then \
+	  echo "scan-shift passed a netlist with broken chains"; exit 1; fi
+	@grep -E "^FAIL|^  |^scan-shift:" $(CHECKS)/scan_bad/check.log
+	@for fault in $(SCAN_FAULTS); do \
+	  grep -qE -- "$$fault" $(CHECKS)/scan_bad/check.log || { echo "scan-shift-bad: missed $$fault"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: 1 passed, 0 failed (all three planted faults found)"
+
+four-state:
+	@tclsh scripts/four_state.tcl . $(CHECKS)/four_state "$(call sim_run,four_state_tb,$(CHECKS)/four_state/files.f)"
+
+# A copy of the RTL loses the reset of sb_valid, which must then show as unknown.
+FOUR_STATE_BAD = $(CHECKS)/four_state_bad
+
+four-state-bad:
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD) && cp -r rtl $(FOUR_STATE_BAD)/
+	@sed -i '0,/sb_valid  <= 1.b0;/{//d}' $(FOUR_STATE_BAD)/rtl/sb_out.sv
+	@if cmp -s rtl/sb_out.sv $(FOUR_STATE_BAD)/rtl/sb_out.sv; then echo "four-state-bad: the patch no longer applies"; exit 1; fi
+	@diff rtl/sb_out.sv $(FOUR_STATE_BAD)/rtl/sb_out.sv || true
+	@if tclsh scripts/four_state.tcl $(FOUR_STATE_BAD) $(FOUR_STATE_BAD) \
+	    "$(call sim_run,four_state_tb,$(FOUR_STATE_BAD)/files.f)" > $(FOUR_STATE_BAD)/check.log 2>&1; then \
+	  echo "four-state passed an RTL without the reset of sb_valid"; exit 1; fi
+	@grep -E "^FAIL|^four-state:" $(FOUR_STATE_BAD)/check.log
+	@grep -q "^FAIL sb_valid: unknown" $(FOUR_STATE_BAD)/check.log || { echo "four-state-bad: sb_valid was not found unknown"; exit 1; }
+	@echo "four-state-bad: 1 passed, 0 failed (sb_valid without its reset found unknown)"
+
+clock-report: export STAGE_INPUT = $(CLOCK_DB)
+clock-report: export STAGE_DIR = $(CHECKS)/clock
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "clock-report: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(CHECKS)/clock
+	@$(PNR) -exit scripts/clock_report.tcl > $(CHECKS)/clock/clock_report.log 2>&1; status=$$?; \
+	  cat $(CHECKS)/clock/clock_report.txt 2>/dev/null || tail -20 $(CHECKS)/clock/clock_report.log; exit $$status
