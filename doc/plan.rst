@@ -387,7 +387,7 @@ next to them:
 memory      contents                                        port 0                              port 1
 ==========  ==============================================  ==================================  =========================================
 smp0        chips 0 to 495                                  capture writes, AHB                 estimator reads, pass 1 operand B
-smp1        chips 496 to 863 (words 0 to 367)              capture writes, AHB                 pass 1 operand B
+smp1        chips 496 to 863 (words 0 to 367)               capture writes, AHB                 pass 1 operand B
 rsp0        b_k of hypothesis 0 (words 0 to 367),           estimate and response writes,       shift test and builder reads,
             estimate h (words 384 to 511)                   cross-correlation operand B, AHB    operand A
 rsp1        b_k of hypothesis 1 (words 0 to 367),           response writes, cross-correlation  map reads, operand A
