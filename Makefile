@@ -188,3 +188,15 @@ clock-report:
 	@mkdir -p $(CHECKS)/clock
 	@$(PNR) -exit scripts/clock_report.tcl > $(CHECKS)/clock/clock_report.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/clock/clock_report.txt 2>/dev/null || tail -20 $(CHECKS)/clock/clock_report.log; exit $$status
+
+# CONTINUOUS INTEGRATION
+# The model's tests, the sign-off command's function checks, the flow through
+# global placement with its checks, and the floorplan check's planted fault.
+.PHONY: ci model-test
+model-test:
+	python3 -m pytest -q model
+
+ci: model-test
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan-bad
