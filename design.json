@@ -64,6 +64,8 @@
       "+test=nocode",
       "+test=emptymask",
       "+test=codes8",
+      "+test=weak16",
+      "+test=threshold",
       "+test=backpressure",
       "+test=verdict",
       "+test=resets",

@@ -85,7 +85,8 @@ Soft bits
 
 A beat is transferred in a cycle with sb_valid and sb_ready both high.
 Once sb_valid is high, it and the beat's fields stay unchanged until the
-beat is transferred.
+beat is transferred. With sb_ready held high, beats waiting in the block
+leave one per cycle.
 
 - For each hypothesis, exactly 44 beats are sent for each code in
   CODE_MASK, one per symbol. A code that the hypothesis does not have
