@@ -153,3 +153,9 @@ sources.vssd1 = [
     ["met5", 1.60, 51.68],
     ["met5", 5046.90, 51.68]
 ]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only bit 1 of HTRANS decides whether a transfer is taken"
