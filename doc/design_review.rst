@@ -37,9 +37,13 @@ First review
        channels), and pass 2 was worse than pass 1.
      - serious
      - Interference terms use QPSK decisions of x0 and of the previous
-       block's estimate. x0 stays soft as the base.
-     - model test of pass 2 against pass 1 at 8 and 16 codes; bench runs
-       workload and codes8 against the model
+       block's estimate. x0 stays soft as the base. In the project's
+       model, with estimated channels, pass 2 beats pass 1 at 16 codes
+       only above about 11 dB of symbol SNR per code (8 dB at 8 codes),
+       because noise in the empty window taps breaks code orthogonality.
+       The specification lists this as a risk.
+     - model test of pass 2 against pass 1 at 8 and 16 codes (15 dB);
+       bench runs workload and codes8 against the model
    * - R3
      - All lanes finish a block together. One symbol-memory write port
        and a one-beat quantizer cannot take 16 results per lane in a
