@@ -6,9 +6,10 @@ include tools/tools.mk
 
 NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
+AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place congestion ir images equiv early ci-checks \
-        check-floorplan check-floorplan-bad ci-flow clean FORCE
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir images \
+        equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -60,10 +61,63 @@ $(eval $(call stage,power,$(B)/floorplan/$(DESIGN_NAME).odb,flow/power.tcl,$(POW
 $(eval $(call stage,gplace,$(B)/power/$(DESIGN_NAME).odb,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(GPLACE_VARS)))
 $(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,$(DPLACE_VARS)))
 
+$(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl $(AFTER_TREE),$(CTS_VARS)))
+$(eval $(call stage,route,$(B)/cts/$(DESIGN_NAME).odb,flow/route.tcl $(AFTER_TREE),$(ROUTE_VARS)))
+$(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl $(AFTER_TREE),$(FINISH_VARS)))
+
 floorplan: $(B)/floorplan/$(DESIGN_NAME).odb
 power:     $(B)/power/$(DESIGN_NAME).odb
 gplace:    $(B)/gplace/$(DESIGN_NAME).odb
 place:     $(B)/dplace/$(DESIGN_NAME).odb
+cts:       $(B)/cts/$(DESIGN_NAME).odb
+route:     $(B)/route/$(DESIGN_NAME).odb
+finish:    $(B)/final/$(DESIGN_NAME).odb
+
+# GDS
+# The layout streamed with the kit's cells and the SRAM's own layout
+gds: $(B)/final/$(DESIGN_NAME).gds
+
+$(B)/final/gds.sha: $(B)/final/$(DESIGN_NAME).odb FORCE
+	$(call hash, sha256sum $(B)/final/$(DESIGN_NAME).def flow/gds.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
+
+$(B)/final/$(DESIGN_NAME).gds: $(B)/final/gds.sha
+	$(GDS_MERGE) -rd def_file=$(B)/final/$(DESIGN_NAME).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds="$(SC_GDS) $(SRAM_GDS)" > $(B)/final/gds.log 2>&1 \
+	  || { tail -20 $(B)/final/gds.log; exit 1; }
+	@tail -3 $(B)/final/gds.log
+
+# ROUTED PICTURE
+layout-image: export STAGE_INPUT = $(B)/final/$(DESIGN_NAME).def
+layout-image: export STAGE_DIR = $(B)/final
+layout-image: export IMAGE_WIDTH = 1000
+layout-image: finish
+	$(call view_run,flow/layout_image.tcl,$(B)/final/layout_image.log)
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session that has loaded that
+# corner alone.
+VIEWS = $(B)/views
+views: $(VIEWS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+
+$(VIEWS)/inputs.sha: $(B)/final/$(DESIGN_NAME).odb FORCE
+	$(call hash, sha256sum $(B)/final/$(DESIGN_NAME).odb flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE); $(call settings,VIEW_CORNERS))
+
+$(VIEWS)/$(DESIGN_NAME).lef: export STAGE_INPUT = $(B)/final/$(DESIGN_NAME).odb
+$(VIEWS)/$(DESIGN_NAME).lef: export STAGE_DIR = $(VIEWS)
+$(VIEWS)/$(DESIGN_NAME).lef: export VIEW_CORNER = layout
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/inputs.sha
+	$(call pnr_run,flow/views.tcl,$(VIEWS)/layout.log)
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: export STAGE_INPUT = $(B)/final/$(DESIGN_NAME).odb
+$(VIEWS)/$(DESIGN_NAME)_%.lib: export STAGE_DIR = $(VIEWS)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: export VIEW_CORNER = $*
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/inputs.sha
+	$(call pnr_run,flow/views.tcl,$(VIEWS)/$*.log)
+
+# SIGN-OFF
+# Every stage, then the full sign-off run on what they wrote
+signoff: gds views
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml
 
 # CHECKS AND VIEWS
 congestion: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).odb

@@ -24,6 +24,13 @@ SRAM_KIT_LEF        = $(SRAM_KIT_DIR)/lef/$(SRAM_NAME).lef
 export SRAM_LIB = $(BUILD_DIR)/kit/$(SRAM_NAME)_TT_1p8V_25C.lib
 export SRAM_LEF = $(BUILD_DIR)/kit/$(SRAM_NAME).lef
 
+# Extraction rules of the kit, as sign-off extracts: max RC at the slow
+# corner and min RC at the fast one.
+RCX_DIR                  = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES_slow    = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_typical = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+export RCX_RULES_fast    = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
 export SIGNOFF_SDC_DIR = /opt/signoff
 export RC_FILE         = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE     = $(PLATFORM_DIR)/make_tracks.tcl
@@ -56,6 +63,8 @@ export MACRO_ROW_HALO      = 2
 export CHANNEL_MAX_DENSITY = 15
 export PORT_STRIP          = 20
 export PORT_NET_WEIGHT     = 20
+export MOUTH_DEPTH         = 150
+export MOUTH_MAX_DENSITY   = 25
 export IO_PLACER_H         = met3
 export IO_PLACER_V         = met2
 export MIN_ROUTING_LAYER   = met1
@@ -64,7 +73,7 @@ export SCAN_CHAINS_CORE    = 7
 export SCAN_CHAINS_FABRIC  = 1
 FLOORPLAN_VARS = CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_SITE SRAM_EDGE_STRIP SRAM_COLUMN_GAP \
                  SRAM_CHANNEL SRAM_GRID SRAM_GRID_OFFSET MACRO_ROW_HALO CHANNEL_MAX_DENSITY PORT_STRIP \
-                 PORT_NET_WEIGHT IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                 PORT_NET_WEIGHT MOUTH_DEPTH MOUTH_MAX_DENSITY IO_PLACER_H IO_PLACER_V MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                  SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC DONT_USE_CELLS
 
 # POWER GRID
@@ -89,7 +98,43 @@ GPLACE_VARS = PLACE_DENSITY PLACE_SEED SCAN_CHAINS_CORE SCAN_CHAINS_FABRIC SPARE
 export SETUP_SLACK_MARGIN = 0
 DPLACE_VARS = SETUP_SLACK_MARGIN
 
+# CLOCK TREE AND REPAIR
+# Hold is repaired with a margin at the fast corner, since the placement's
+# wire estimate runs ahead of extraction on short scan hops.
+export CTS_SETUP_MARGIN = 0.1
+export CTS_HOLD_MARGIN  = 0.1
+# Slew and load are repaired with a margin, which extraction after routing
+# spends: with 10% a net of 1.3 mm still came out at 0.77 ns against the
+# 0.75 ns limit.
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 20
+export CONTROL_TREE_SLEW = 0.45
+CTS_VARS = CTS_SETUP_MARGIN CTS_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CONTROL_TREE_SLEW
+
 # ROUTING
 # Capacity kept back on the lower layers for pin access and the router's own
-# detours. The congestion estimate after placement uses it too.
-export GRT_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+# detours. The congestion estimate after placement uses it too. Met3 carries
+# the channel buses and has no supply wires, so none of it is kept back, and
+# met1 keeps a fifth for the cells' pins (rows are about half full).
+export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.3 met3 0 met4 0.05
+export GRT_SETUP_MARGIN      = 0.05
+export GRT_HOLD_MARGIN       = 0.05
+export DIODE_CELL            = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN  = 30
+export ROUTE_SEED            = 1
+ROUTE_VARS = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN ROUTE_SEED \
+             PNR_THREADS RCX_RULES_slow RCX_RULES_fast
+
+# FINISH
+# Fill cells only: decap cells added after routing can break spacing to wires.
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+FINISH_VARS = FILL_CELLS RCX_RULES_slow RCX_RULES_fast SLEW_MARGIN CAP_MARGIN GRT_HOLD_MARGIN ROUTE_SEED PNR_THREADS
+
+# GDS
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+export SC_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS     = $(SRAM_KIT_DIR)/gds/$(SRAM_NAME).gds
+GDS_MERGE           = klayout -zz -r flow/gds.py
+
+# VIEWS
+export VIEW_CORNERS = slow typical fast

@@ -122,6 +122,18 @@ foreach {x0 x1} [list $column_x(west_outer) [expr {$column_x(west_inner) + $sram
     create_blockage -region [list $x0 $channel_y0 $x1 $channel_y1] -max_density $::env(CHANNEL_MAX_DENSITY)
 }
 
+# CHANNEL MOUTHS
+# The port 0 buses of a group leave their channel at the centre's edge and
+# spread there to their users. A partial blockage in front of each mouth
+# keeps the logic there thin, so the buses find horizontal tracks.
+set mouth_x0 [expr {$column_x(west_inner) + $sram_width}]
+set mouth_x1 $column_x(east_inner)
+set mouth_y0 [expr {$row_y(bottom) + $sram_height}]
+set mouth_y1 $row_y(top)
+foreach {x0 x1} [list $mouth_x0 [expr {$mouth_x0 + $::env(MOUTH_DEPTH)}] [expr {$mouth_x1 - $::env(MOUTH_DEPTH)}] $mouth_x1] {
+    create_blockage -region [list $x0 $mouth_y0 $x1 $mouth_y1] -max_density $::env(MOUTH_MAX_DENSITY)
+}
+
 # PINS BY SIDE
 # Samples come from the front end in the north, soft bits and the verdict
 # meet the decoder in the south, both over the centre. Everything else (AHB,
@@ -136,7 +148,16 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $centre_x0 $centre_x1]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $centre_x0 $centre_x1]
-set_io_pin_constraint -pin_names $west_pins -region left:*
+# The AHB port enters at the west end of the north band, so the slave and the
+# fabric side of the bridge sit there and their buses reach the centre
+# through the band rather than the west channel, which port 0 fills.
+set ahb_pins [get_ports {ahb_* irq clk_fabric rst_fabric_n}]
+set other_west_pins {}
+foreach port $west_pins {
+    if {$port ni $ahb_pins} { lappend other_west_pins $port }
+}
+set_io_pin_constraint -pin_names $ahb_pins -region [format "left:%.2f-%.2f" [expr {$row_y(top) + $sram_height / 2}] [expr {$core_y1 - 20}]]
+set_io_pin_constraint -pin_names $other_west_pins -region left:*
 
 # Scan pins are spread over the west edge, a pair for each chain, since the
 # chains are stitched later by location and would else crowd one spot.

@@ -70,3 +70,53 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - not run
      - 0.596 (47,400 cells)
      - 50%
+   * - mouths_ahb_north (route_congestion.rst)
+     - 2026-12-21
+     - detailed placement
+     - -0.090 / -0.268 (recovery through the placement's reset chain)
+     - +4.340 / 0
+     - -0.000 (ideal clocks)
+     - 551 planned reserves, 0 with the new ones after the tree
+     - not run
+     - 0.867 (with taps)
+     - 50%
+   * - clock_trees (clock_trees.rst)
+     - 2026-12-21
+     - clock trees and repair
+     - +0.910 / 0 (estimate)
+     - +4.271 / 0 (estimate)
+     - +0.102 at ff, func and shift (estimate)
+     - 0
+     - not run
+     - 0.886 (with taps)
+     - 51%
+   * - route_1 (route.rst)
+     - 2026-12-21
+     - detailed routing
+     - +0.896 / 0
+     - +4.416 / 0
+     - +0.095 at ff, func and shift
+     - 0
+     - 0
+     - 0.895 (with taps)
+     - 51%
+   * - route_3 (route.rst)
+     - 2026-12-21
+     - final (fill, GDS, views)
+     - +0.653 / 0; sign-off +0.836
+     - +4.401 / 0
+     - +0.129; sign-off +0.121
+     - 0
+     - 0
+     - 0.895 (with taps)
+     - 51%
+   * - route_5 (route.rst)
+     - 2026-12-21
+     - final (fill, GDS, views); sign-off slack, electrical and clocks pass
+     - +0.439 / 0; sign-off +0.682 (func, ss)
+     - +4.194 / 0
+     - +0.126; sign-off +0.115 (ff)
+     - 0
+     - 0
+     - 0.892 (with taps)
+     - 51%
