@@ -604,15 +604,35 @@ sym1    7      east outer   bottom  MX
 Pins
 ~~~~
 
-=====  ========================================  ============================
-side   ports                                     where
-=====  ========================================  ============================
-north  smp_*                                     over the centre
-south  sb_*, vd_*, kept_*                        over the centre
-west   clocks, resets, AHB-Lite, irq, test pins  whole edge, scan pairs spread
-=====  ========================================  ============================
+=====  ==========================================  =====================================
+side   ports                                       where
+=====  ==========================================  =====================================
+north  smp_*                                       over the centre
+south  sb_*, vd_*, kept_*                          over the centre
+west   AHB-Lite, irq, clk_fabric, rst_fabric_n     from the middle of the top row up
+west   clk_core, rst_core_n, scan_en, test_mode    anywhere on the edge
+west   scan_in, scan_out                           a pair for each chain, spread evenly
+=====  ==========================================  =====================================
 
-Signal pins are on met2 (north and south) and met3 (west).
+Signal pins are on met2 (north and south) and met3 (west). The AHB pins
+sit at the north end of the west edge, so the slave and the fabric side
+of the bridge stand in the north band and their buses reach the centre
+through the band. With the AHB pins spread over the whole edge, the
+slave sat at channel height, and 336 nets crossed the west channel
+against 210 in the east one.
+
+Channel mouths and routing reserves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A partial blockage of 25% density, 150 um deep, stands in front of each
+  channel mouth in the centre, so the port 0 buses spread out to their
+  users before the lanes' logic packs in.
+- The global router keeps back 20% of met1, 30% of met2, none of met3
+  and 5% of met4 for pin access. The first estimate kept 45%, 35%, 10%
+  and 10%, which left the west channel over capacity once the clock tree
+  stood. With the blockages and the AHB pins moved, the router finds no
+  overflow on the first global route, and detailed routing ends with no
+  rule marker (runs route_congestion.rst and route.rst).
 
 Supply grid
 ~~~~~~~~~~~
