@@ -43,6 +43,18 @@ puts "repair on the routed wires: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
 
+# ANTENNAS ON THE DETAILED WIRES
+# Nets that the router built again can end right at an allowed ratio, which
+# sign-off counts as a fault, so diodes go in once more with the route
+# stage's margin and the router joins them.
+set cells_before [llength [$block getInsts]]
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+set diodes [expr {[llength [$block getInsts]] - $cells_before}]
+puts "antenna diodes on the detailed wires: $diodes"
+if {$diodes > 0} {
+    detailed_route -output_drc $reports/route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+}
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect

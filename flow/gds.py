@@ -14,6 +14,9 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = [os.path.abspath(path) for path in gds.split()]
+# The SRAM's LEF has no FOREIGN statement, so every macro is taken from the
+# GDS files by its own name, never drawn from its LEF abstract.
+lefdef.macro_resolution_mode = 2
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
