@@ -120,3 +120,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0
      - 0.892 (with taps)
      - 51%
+   * - signoff_1 (signoff_1.rst)
+     - 2026-12-21
+     - whole sign-off run on route_5, stopped in DRC
+     - slack passes (48 items)
+     - slack passes
+     - slack passes
+     - 0
+     - not reached; antenna 1, LVS macro layout stale
+     - 0.892 (with taps)
+     - 51%
