@@ -190,3 +190,78 @@ Second review
        recovery and removal are timed against clk_fabric.
      - bench run resets, with a transfer in the first clk_fabric cycle
        after the release
+
+Review of the floorplan changes
+-------------------------------
+
+The floorplan changed after the first placement and routing runs: a
+197.56 um channel, 105 um bands, mirrored memories, AHB pins at the north
+end of the west edge, blockages at the channel mouths, lower router
+reserves and three lanes. An independent review recomputed the plan's
+figures. The outline, utilization, sizes, IR-drop estimate, cycle budget
+and reset rules reproduced. The faults it showed were in the
+derivations and the documents, and the specification and integration
+notes were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The channel derivation (335 nets at 2.1 tracks per um, 160 um,
+       plus 2 x 22 um of register strips) gave 204 um, more than the
+       197.56 um built. The track figure was from the first router
+       reserves.
+     - moderate
+     - Derived again with met3 free of reserve: 2.27 tracks per um,
+       148 + 44 = 192 um, 3% under the channel.
+     - route_5 and the sign-off run: no overflow, no rule marker
+   * - F2, F3
+     - The north band also carries the AHB buses (88 nets), and port 1's
+       addr1[2:8] sit at the channel end, so the band and mouth counts
+       were wrong.
+     - minor
+     - Counts corrected: 334 nets at the mouth, 152 to 157 in the north
+       band over the inner memory (71% of its tracks).
+     - route_5: no overflow
+   * - F4, F5
+     - The west and east channel crossing counts were taken at cuts that
+       are not mirror images, and "929 tracks of overflow, no spot over
+       100%" read as a contradiction.
+     - minor
+     - The comparison was dropped from the specification and qualified in
+       the run record; the overflow sentence names its 50 um bins.
+     - documents
+   * - F6
+     - The 6.9 um grid rule aligns the band side of the top row and the
+       channel side of the bottom row, not both channel edges.
+     - minor
+     - The specification says which edges it serves.
+     - documents
+   * - F7, F8
+     - The pass-2 saving compared slots without scaling to cycles with
+       it, and the builder's cycle count was stale.
+     - minor
+     - 400 against 528 cycles per block; 754 cycles measured for the
+       builder.
+     - documents
+   * - F9
+     - The plan named no timing corners, uncertainty or minimum port
+       delays.
+     - minor
+     - A table of timing conditions in the specification and the minimum
+       delays and hold corners in the integration notes.
+     - sign-off sdc, corners and slack checks
+   * - F10, F11
+     - The die margins are 10.12 and 10.88 um, not 10, and the IR-drop
+       share did not say which supply or level it was of.
+     - note
+     - Both stated: margins rounded to whole sites and rows, 3% of 1.80 V
+       at the typical corner for the block alone.
+     - sign-off ir check
+

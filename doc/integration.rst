@@ -63,8 +63,11 @@ Port timing budgets
 -------------------
 
 The budgets are the share of the clock period that the chip uses outside
-the block, as input or output delay at the block pin. The block closes its
-own paths against them at the slow corner (ss, 1.60 V, 100 C).
+the block, as the maximum input or output delay at the block pin, counted
+from the mean clock arrival at the block's registers. The minimum delay
+is 0 ns on every port. The block closes setup against the budgets at the
+slow corner (ss, 1.60 V, 100 C) and hold at both the slow and the fast
+corner (ff, 1.95 V, -40 C), with 5% on-chip variation.
 
 ===================== ========== ========= =======
 ports                 clock      direction budget
@@ -126,11 +129,11 @@ Static IR drop
 --------------
 
 The drops of the levels of a hierarchy add, so the chip's budget is shared
-between them. The block takes 3% of the supply per rail, measured from
-the feed points at the west and east ends of its met5 straps to every cell
-and SRAM pin, with each SRAM drawing 3 mW. The drop of the chip grid up to
-those feed points is not in the block's share and must come out of the
-chip's own.
+between them. The block's share is 3% of the 1.80 V supply per rail
+(54 mV), measured at the typical corner from the feed points at the west
+and east ends of its met5 straps to every cell and SRAM pin, with each
+SRAM drawing 3 mW. The drop of the chip grid up to those feed points is
+not in the block's share and must come out of the chip's own budget.
 
 SRAM timing views
 -----------------

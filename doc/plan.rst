@@ -268,7 +268,7 @@ done pulse:
 #. slot_capture accepts smp_sof and writes samples. After chip 495 it
    starts chan_est.
 #. chan_est (2,048 cycles), shift_test (about 300), code_alloc (about
-   40) and resp_build (about 1,100) run while data half 2 is captured.
+   40) and resp_build (about 750) run while data half 2 is captured.
 #. jd_seq runs the cross-correlation and the reciprocals of both
    hypotheses, then waits for the last chip.
 #. jd_seq runs pass 1 and pass 2 of hypothesis 0, then of hypothesis 1.
@@ -411,6 +411,22 @@ clk_core    81.92 MHz (12.207 ns)    everything but the AHB slave, and all eight
 clk_fabric  52 MHz (19.23 ns)        ahb_slave and the fabric side of cdc_bridge
 ==========  =======================  ==================================================
 
+Timing is closed under these conditions:
+
+=======================  ==================================================
+item                     value
+=======================  ==================================================
+setup                    ss, 1.60 V, 100 C, maximum RC
+hold                     ss and ff (1.95 V, -40 C, minimum RC)
+on-chip variation        5% early and late on cells and wires, 10% on the
+                         SRAM, whose view is typical only
+uncertainty, setup       3% of the period: 0.367 ns (clk_core), 0.577 ns
+                         (clk_fabric), 1.5 ns (shift)
+uncertainty, hold        50 ps
+port delays              the interface's budgets as maximum, 0 ns as
+                         minimum, from the mean clock arrival
+=======================  ==================================================
+
 The two clocks are asynchronous. Every crossing goes through cdc_bridge:
 the request and acknowledge of the 4-phase handshake and the core-ready
 and interrupt levels pass through sync_2ff, and the request's address and
@@ -462,7 +478,7 @@ Pass 2 pairs its terms on the two xc ports. The first sweep reads
 R0[k][j] on port 1 and conj(R1[j][k]) on port 0, N x N slots for N
 active codes. The second sweep reads two R1[k][j] entries of the next
 block's terms at once, N x ceil(N/2) slots. A block of pass 2 is
-therefore 384 code slots at 16 codes instead of 512.
+therefore 400 cycles at 16 codes, scaling included, instead of 528.
 
 ===========================================================  =========
 work (16 codes)                                              cycles
@@ -471,7 +487,7 @@ available from chip 495 to chip 863, 368 x 64                23,552
 channel estimate, 16 passes x 128 chips (measured)           2,062
 shift test, two passes of 128 taps (measured)                283
 allocation, 32 map reads (measured)                          39
-responses, 14 + 23 per code, both hypotheses (measured)      754
+responses, 14 + 32 x 23 + 4 for 32 codes (measured)          754
 cross-correlation, 2 x ceil(16 / L) groups x 30 taps x 16     5,760 at L = 3
 reciprocals, 32 x about 23                                   about 740
 pass 1 per block, 23 x 16 + 16 scaling slots                 384
@@ -534,17 +550,18 @@ until the outline is frozen.
 item                   size (um)               derivation
 =====================  ======================  =========================================
 core area              6.24 mm2                (0.596 + 8 x 0.2845) mm2 / 0.46
-die                    5048.50 x 1262.08       width 4 x height, margins of 10 um
+die                    5048.50 x 1262.08       width 4 x height, margins rounded up
 core                   5028.26 x 1240.32       die less the margins, 456 rows
 SRAM rows              416.54 each             the macro's height
 channel                197.56                  port 0 buses, below
 bands                  104.68 south, 105.00    what the rows and channel leave
-edge strips            75.44 west and east     port 1 side pins, AHB logic in the west
+edge strips            75.44 west and east     port 1 and port 0 side pins
 column gaps            60.26                   port 0 side pins of both columns
 centre                 2024.46                 what the columns leave
 =====================  ======================  =========================================
 
-The core holds the synthesized cells and the SRAMs at 46% (46.05% after
+The margins between die and core are 10.12 um in x and 10.88 um in y,
+rounded up to whole sites and rows. The core holds the synthesized cells and the SRAMs at 46% (46.05% after
 rounding to rows and sites). Taps, scan flops and placement repairs bring
 the placed block to 50%.
 
@@ -553,22 +570,33 @@ Rows and channel
 
 Port 0 of all four memories of a group leaves through its channel, and all
 of it passes the channel's mouth at the centre: 4 x (32 + 32 data, 4 mask,
-9 address, 2 control) = 316 nets, 335 with their neighbours as placed.
-Horizontal wires there run on met3 (0.68 um pitch, 90% usable after the
-router's reserve, 1.32 tracks per um) and partly on met1, which the port
-registers' rows share (about 0.8 tracks per um). That is about 2.1 tracks
-per um, so the buses need some 160 um, and the strips of port registers
-along both macros take 22 um each.
+9 address, 2 control) = 316 nets. Port 1's addr1[2:8] also sit at the
+channel end of each top-row memory (addr1[7:8] on the port 0 edge,
+addr1[2:6] on the side edge within 97 um of it), which adds 18 nets for a
+group, 334 in all (335 as placed). Horizontal wires there run on met3
+(0.68 um pitch, none held back by the router, 1.47 tracks per um) and
+partly on met1, which the port registers' rows share (about 0.8 tracks
+per um). That is about 2.27 tracks per um, so the buses need 148 um, and
+the strips of port registers along both macros take 22 um each: 192 um
+in all. The flow asks for at least 195 um and rounds it up to the
+routing grid (below), which gives 197.56 um, 3% over the need.
 
 - On the first netlists (four lanes), a global route with the 100 um
   channel of the first plan overflowed by 18,123 tracks, at 192% of
-  capacity at the mouth, and one with 149 um by 4,985. The present
-  netlist with 197.56 um overflows by 929 tracks, with no spot over 100%.
-- The bands carry only port 1 (32 data and about 10 address and control
-  nets per memory), so 105 um holds them with room.
-- Each top edge lies 0.8 um above a multiple of 6.9 um, where the router
-  reaches the edge pins best. The channel is rounded up to keep both rows
-  on that grid (416.54 + 197.56 = 89 x 6.9).
+  capacity at the mouth, and one with 149 um by 4,985. With 197.56 um and
+  the first router reserves, the three-lane netlist overflowed by 929
+  tracks, though no 50 um bin averaged over 100%. With the reserves and
+  blockages below, the first global route has no overflow.
+- The north band carries port 1 of the top row (32 data and 2 address
+  and control nets per memory) and the AHB buses between the west edge
+  and the centre (88 nets). Over the inner memory (x 1,360 to 1,512 um)
+  that is 152 to 157 nets against 220 tracks in 105 um, 71%. The south
+  band carries port 1 of the bottom row alone.
+- The top edge of each row lies 0.8 um above a multiple of 6.9 um, where
+  the router reaches the edge pins best: the band side of the top row
+  (port 1) and the channel side of the bottom row (port 0). The channel
+  keeps both rows on that grid (416.54 + 197.56 = 89 x 6.9). The top
+  row's channel edge lies 5.16 um above the grid.
 
 Memories
 ~~~~~~~~
@@ -618,8 +646,8 @@ Signal pins are on met2 (north and south) and met3 (west). The AHB pins
 sit at the north end of the west edge, so the slave and the fabric side
 of the bridge stand in the north band and their buses reach the centre
 through the band. With the AHB pins spread over the whole edge, the
-slave sat at channel height, and 336 nets crossed the west channel
-against 210 in the east one.
+slave sat at channel height and its buses crossed the west channel,
+which then held nearly all the overflow.
 
 Channel mouths and routing reserves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,10 @@ cross each channel.
   at x = 3,750 um. The difference was the AHB path: the AHB pins lay over
   the whole west edge, so the slave sat at channel height and the fabric
   side of the bridge (hold_* and its buffers) was strung along the west
-  channel to csr in the centre.
+  channel to csr in the centre. Note that the two cuts are not mirror
+  images (x = 1,400 is 112 um inside the west mouth, x = 3,750 is 214 um
+  inside the east one), so the counts overstate the difference, which
+  the AHB path (at most 88 nets) cannot explain alone.
 - The port register strips along the inner column held 710 cells, 465 of
   them buffers from timing repair.
 
