@@ -30,7 +30,8 @@ First review
        block carries the chip grid's horizontal met5 straps across every
        macro's vertical met4 rails. Signals stay on met1 to met4.
      - sign-off grid, macros, lvs and ir at the first full pass; the
-       floorplan check holds macro orientation
+       floorplan check holds macro orientation. Result (run signoff_2):
+       grid, macros, lvs and ir passed, with 0.60% of static drop.
    * - R2
      - Pass 2 with soft x0 in the interference terms diverges at 16
        codes (spectral radius of the Jacobi step above 1 on most
@@ -120,7 +121,9 @@ First review
      - Each port's address and control registers sit at the corner of
        those pins. The constraints set a max transition there and the
        sign-off configuration lists the pins with the reason.
-     - sign-off electrical at the first full pass
+     - sign-off electrical at the first full pass. Result (run
+       signoff_2): electrical passed, with the 176 listed SRAM pins held
+       to the constraints' 0.75 ns.
    * - R12
      - The SRAM has only a typical 25 C view. The one 100 C view of this
        macro family reads 5.9 to 7.8 ns after the falling edge, which no

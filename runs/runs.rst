@@ -130,3 +130,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - not reached; antenna 1, LVS macro layout stale
      - 0.892 (with taps)
      - 51%
+   * - signoff_2 (signoff_2.rst)
+     - 2026-12-21
+     - whole sign-off run, final layout
+     - +0.674 / 0 (func, ss); +1.649 (shift)
+     - slack passes
+     - +0.115 (ff)
+     - 0
+     - 3 (npc.2 in the kit's deck); router 0
+     - 0.826 (placed cells)
+     - 50.8%

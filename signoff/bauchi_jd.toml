@@ -159,3 +159,17 @@ sources.vssd1 = [
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so only bit 1 of HTRANS decides whether a transfer is taken"
+
+# OUTLINE
+# Frozen with the RTL: 5048.50 x 1262.08 um, from 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 6371611
+
+[[goal]]
+figure = "die_width_um"
+max = 5048.5
+
+[[goal]]
+figure = "die_height_um"
+max = 1262.08
