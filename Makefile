@@ -63,7 +63,7 @@ $(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,
 
 $(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl $(AFTER_TREE),$(CTS_VARS)))
 $(eval $(call stage,route,$(B)/cts/$(DESIGN_NAME).odb,flow/route.tcl $(AFTER_TREE),$(ROUTE_VARS)))
-$(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl $(AFTER_TREE),$(FINISH_VARS)))
+$(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(AFTER_TREE),$(FINISH_VARS)))
 
 floorplan: $(B)/floorplan/$(DESIGN_NAME).odb
 power:     $(B)/power/$(DESIGN_NAME).odb

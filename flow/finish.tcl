@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/save.tcl
 source flow/modes.tcl
+source flow/npc_pairs.tcl
 set reports $::env(STAGE_DIR)
 
 # REPAIR ON THE ROUTED WIRES
@@ -26,6 +27,7 @@ with_control_nets_live {
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+separate_npc_pairs repair
 set touched {}
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -59,6 +61,7 @@ if {$diodes > 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set npc_pairs [llength [npc_conflicts filled]]
 
 # FINAL VIEWS
 save_stage {def verilog}
@@ -80,6 +83,7 @@ foreach net {vccd1 vssd1} {
 set checks [open $reports/checks.txt w]
 puts $checks "antenna violations $antennas"
 puts $checks "routing rule markers $markers"
+puts $checks "abutting pairs with NPC too close $npc_pairs"
 close $checks
 
 # TIMING
