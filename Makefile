@@ -118,9 +118,11 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/inputs.sha
 # Every stage, then the full sign-off run on what they wrote
 # The sign-off command, then the project's own checks on the final views. All
 # of them run, and the target fails if any of them failed.
+SIGNOFF_ARGS ?=
+
 signoff: gds views check-floorplan
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb || status=1; \
