@@ -140,3 +140,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 3 (npc.2 in the kit's deck); router 0
      - 0.826 (placed cells)
      - 50.8%
+   * - signoff_3 (signoff_3.rst)
+     - 2026-12-21
+     - whole sign-off run after the NPC pair fix, and a rebuild from a clean clone
+     - +0.674 / 0 (func, ss); +1.649 (shift)
+     - slack passes
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826 (placed cells)
+     - 50.8%
