@@ -125,7 +125,7 @@ signoff: gds views check-floorplan
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/final || status=1; \
 	echo "signoff: own checks and sign-off command, exit $$status"; exit $$status
 
 # CHECKS AND VIEWS
@@ -246,8 +246,11 @@ four-state-bad:
 
 clock-report: export STAGE_INPUT = $(CLOCK_DB)
 clock-report: export STAGE_DIR = $(CHECKS)/clock
+clock-report: export CLOCK_SPEF_DIR ?=
 clock-report:
 	@test -f $(CLOCK_DB) || { echo "clock-report: no database $(CLOCK_DB)"; exit 1; }
+	@test -z "$(CLOCK_SPEF_DIR)" || test -f $(CLOCK_SPEF_DIR)/max.spef -a -f $(CLOCK_SPEF_DIR)/min.spef \
+	  || { echo "clock-report: no max.spef and min.spef in $(CLOCK_SPEF_DIR)"; exit 1; }
 	@mkdir -p $(CHECKS)/clock
 	@$(PNR) -exit scripts/clock_report.tcl > $(CHECKS)/clock/clock_report.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/clock/clock_report.txt 2>/dev/null || tail -20 $(CHECKS)/clock/clock_report.log; exit $$status
