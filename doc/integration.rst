@@ -81,6 +81,10 @@ ahb_* outputs, irq    clk_fabric out       10.6 ns
 
 - Every output of the block comes from a flop, and no input reaches an
   output through logic, so the chip can time each side on its own.
+- The block is one level with no hardened partitions inside it. Its
+  sign-off timing is already flat, so no separate flat timing run across
+  levels applies to it. The chip times across the block's edge from the
+  hand-off views.
 - irq is a level, already synchronized to clk_fabric.
 - The AHB budget is large because the bus bridge is far from the block.
   The slave inserts wait states for every transfer (typically 8 to 12

@@ -150,3 +150,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.826 (placed cells)
      - 50.8%
+   * - signoff_4 (signoff_4.rst)
+     - 2026-12-21
+     - make signoff from a clean checkout: SIGNOFF PASS, own checks pass
+     - +0.674 / 0 (func, ss); +1.649 (shift)
+     - slack passes
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826 (placed cells)
+     - 50.8%
