@@ -30,7 +30,7 @@ First review
        block carries the chip grid's horizontal met5 straps across every
        macro's vertical met4 rails. Signals stay on met1 to met4.
      - sign-off grid, macros, lvs and ir at the first full pass; the
-       floorplan check holds macro orientation. Result (run signoff_2):
+       floorplan check holds macro orientation. Result (runs signoff_2 and signoff_4):
        grid, macros, lvs and ir passed, with 0.60% of static drop.
    * - R2
      - Pass 2 with soft x0 in the interference terms diverges at 16
@@ -121,8 +121,8 @@ First review
      - Each port's address and control registers sit at the corner of
        those pins. The constraints set a max transition there and the
        sign-off configuration lists the pins with the reason.
-     - sign-off electrical at the first full pass. Result (run
-       signoff_2): electrical passed, with the 176 listed SRAM pins held
+     - sign-off electrical at the first full pass. Result (runs
+       signoff_2 and signoff_4): electrical passed, with the 176 listed SRAM pins held
        to the constraints' 0.75 ns.
    * - R12
      - The SRAM has only a typical 25 C view. The one 100 C view of this
