@@ -9,6 +9,8 @@ SPACE = 0.27  # um, NPC to NPC
 library = pya.Layout()
 library.read(gds)
 npc_layer = library.find_layer(*NPC)
+if npc_layer is None:
+    raise RuntimeError("npc pairs: no NPC layer in %s" % gds)
 unit = library.dbu
 
 shapes = {}
@@ -16,10 +18,10 @@ shapes = {}
 
 def npc_shapes(master):
     if master not in shapes:
-        region = pya.Region()
         cell = library.cell(master)
-        if cell is not None and npc_layer is not None:
-            region = pya.Region(cell.begin_shapes_rec(npc_layer))
+        if cell is None:
+            raise RuntimeError("npc pairs: no layout of %s in %s" % (master, gds))
+        region = pya.Region(cell.begin_shapes_rec(npc_layer))
         shapes[master] = region.merged()
     return shapes[master]
 
@@ -46,7 +48,7 @@ with open(cells) as table:
         rows.setdefault(int(y), []).append((int(x), int(width), int(height), name, master, orient))
 
 if round(1 / unit) != int(dbu):
-    raise SystemExit("npc pairs: the cells' layout unit %g um differs from the database's 1/%s um" % (unit, dbu))
+    raise RuntimeError("npc pairs: the cells' layout unit %g um differs from the database's 1/%s um" % (unit, dbu))
 distance = round(SPACE / unit)
 
 # ABUTTING PAIRS
