@@ -77,3 +77,5 @@ Notes that limit what the run shows:
   finished.
 - The size check is held to the locked 72,000 cells, not to the
   requirements' 36,000 (signoff/pending, row locked_cells).
+- Commit 7ba273e changes only how the NPC pair search fails on a missing
+  layout or unit. The finish stage run again with it wrote the same DEF.
