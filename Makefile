@@ -114,19 +114,136 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: export VIEW_CORNER = $*
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/inputs.sha
 	$(call pnr_run,flow/views.tcl,$(VIEWS)/$*.log)
 
+# FUNCTIONAL ECOS
+# A revision is the frozen tree with its patches from eco/ applied in order to
+# a copy, synthesized afresh, and laid out as a patch of the routed database
+# of the revision before it. The base database and its scripts stay as they are.
+ECO_REVISIONS = eco1 eco2
+ECO_SOURCES   = rtl tb model tests doc design.json
+ECO_IGNORED   = scan_out.*
+eco1_PATCHES  = eco/eco1.patch
+eco1_START    = $(B)/final
+eco1_CHAINS   = $(B)/gplace/scan_chains.txt
+eco2_PATCHES  = eco/eco1.patch eco/eco2.patch
+eco2_START    = $(B)/eco1/final
+eco2_CHAINS   = $(B)/eco1/final/scan_chains.txt
+ECO_VARS      = GRT_SETUP_MARGIN GRT_HOLD_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
+                RCX_RULES_slow RCX_RULES_fast ECO_IGNORED
+
+.PHONY: $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS)) eco-except eco-checks eco-equiv
+
+# revision NAME: its sources, synthesis, layout patch and GDS
+define revision
+$(B)/$(1)/src.sha: FORCE
+	$$(call hash, find $(ECO_SOURCES) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $($(1)_PATCHES) flow/eco_design.py)
+
+# The cases come from the patched model, whose tests must pass.
+$(B)/$(1)/src/design.json: $(B)/$(1)/src.sha
+	rm -rf $(B)/$(1)/src && mkdir -p $(B)/$(1)/src
+	cp -r $(ECO_SOURCES) $(B)/$(1)/src/
+	for patch in $($(1)_PATCHES); do patch -s -d $(B)/$(1)/src -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	cd $(B)/$(1)/src && python3 model/make_cases.py > ../cases.log && python3 -m pytest -q model > ../model_tests.log \
+	  || { tail -20 ../model_tests.log; exit 1; }
+	python3 flow/eco_design.py $(B)/$(1)/src $(B)/$(1)/design.json
+
+$(B)/$(1)/synth/inputs.sha: $(B)/$(1)/src/design.json $(SRAM_LIB) FORCE
+	$$(call hash, cat $(B)/$(1)/src.sha; sha256sum $(SDC_FILE) $(SYNTH_SCRIPT) $(SRAM_LIB); $$(call settings,$(filter-out VERILOG_FILES,$(SYNTH_VARS))))
+
+$(B)/$(1)/synth/$(DESIGN_NAME).v: export SYNTH_DIR = $(B)/$(1)/synth
+$(B)/$(1)/synth/$(DESIGN_NAME).v: $(B)/$(1)/synth/inputs.sha
+	rm -rf $(B)/$(1)/synth/stages
+	export VERILOG_FILES="$$$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(B)/$(1)/src)"; \
+	$(call synth_run,$(B)/$(1)/synth)
+	@grep -h "^cells\|^area\|^registers" $(B)/$(1)/synth/synth_results.txt
+
+$(B)/$(1)/final/inputs.sha: $($(1)_START)/$(DESIGN_NAME).odb $(B)/$(1)/synth/$(DESIGN_NAME).v FORCE
+	$$(call hash, sha256sum $($(1)_START)/$(DESIGN_NAME).odb $($(1)_CHAINS) $(B)/$(1)/synth/$(DESIGN_NAME).v flow/eco.tcl flow/eco_patch.py $($(1)_START)/$(DESIGN_NAME).def $($(1)_START)/$(DESIGN_NAME).v \
+	  flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
+
+$(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_INPUT = $($(1)_START)/$(DESIGN_NAME).odb
+$(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_DIR = $(B)/$(1)/final
+$(B)/$(1)/final/$(DESIGN_NAME).odb: export ECO_TAG = $(1)
+$(B)/$(1)/final/$(DESIGN_NAME).odb: $(B)/$(1)/final/inputs.sha
+	python3 flow/eco_patch.py --tag $(1) --database-netlist $($(1)_START)/$(DESIGN_NAME).v --database-def $($(1)_START)/$(DESIGN_NAME).def \
+	  --new-netlist $(B)/$(1)/synth/$(DESIGN_NAME).v --liberty $(SLOW_LIB) $(SRAM_LIB) --ignore-port '$(ECO_IGNORED)' \
+	  --chain-report $($(1)_CHAINS) --out $(B)/$(1)/final/patch.tcl --report $(B)/$(1)/final/patch.txt
+	@head -6 $(B)/$(1)/final/patch.txt
+	$$(call pnr_run,flow/eco.tcl,$(B)/$(1)/final/eco.log)
+	@cat $(B)/$(1)/final/checks.txt
+
+$(B)/$(1)/final/gds.sha: $(B)/$(1)/final/$(DESIGN_NAME).odb FORCE
+	$$(call hash, sha256sum $(B)/$(1)/final/$(DESIGN_NAME).def flow/gds.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
+
+$(B)/$(1)/final/$(DESIGN_NAME).gds: $(B)/$(1)/final/gds.sha
+	$(GDS_MERGE) -rd def_file=$(B)/$(1)/final/$(DESIGN_NAME).def -rd out=$$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds="$(SC_GDS) $(SRAM_GDS)" > $(B)/$(1)/final/gds.log 2>&1 \
+	  || { tail -20 $(B)/$(1)/final/gds.log; exit 1; }
+
+$(B)/$(1)/views/inputs.sha: $(B)/$(1)/final/$(DESIGN_NAME).odb FORCE
+	$$(call hash, sha256sum $(B)/$(1)/final/$(DESIGN_NAME).odb flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE); $$(call settings,VIEW_CORNERS))
+
+$(B)/$(1)/views/$(DESIGN_NAME).lef: export STAGE_INPUT = $(B)/$(1)/final/$(DESIGN_NAME).odb
+$(B)/$(1)/views/$(DESIGN_NAME).lef: export STAGE_DIR = $(B)/$(1)/views
+$(B)/$(1)/views/$(DESIGN_NAME).lef: export VIEW_CORNER = layout
+$(B)/$(1)/views/$(DESIGN_NAME).lef: $(B)/$(1)/views/inputs.sha
+	$$(call pnr_run,flow/views.tcl,$(B)/$(1)/views/layout.log)
+
+$(B)/$(1)/views/$(DESIGN_NAME)_%.lib: export STAGE_INPUT = $(B)/$(1)/final/$(DESIGN_NAME).odb
+$(B)/$(1)/views/$(DESIGN_NAME)_%.lib: export STAGE_DIR = $(B)/$(1)/views
+$(B)/$(1)/views/$(DESIGN_NAME)_%.lib: export VIEW_CORNER = $$*
+$(B)/$(1)/views/$(DESIGN_NAME)_%.lib: $(B)/$(1)/views/inputs.sha
+	$$(call pnr_run,flow/views.tcl,$(B)/$(1)/views/$$*.log)
+
+$(1): $(B)/$(1)/final/$(DESIGN_NAME).odb
+$(1)-gds: $(B)/$(1)/final/$(DESIGN_NAME).gds
+$(1)-views: $(B)/$(1)/views/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(1)/views/$(DESIGN_NAME)_$(corner).lib)
+endef
+
+$(foreach name,$(ECO_REVISIONS),$(eval $(call revision,$(name))))
+
+# Proof of a revision's routed netlist against its patched RTL
+eco-equiv: VERILOG_FILES := $(addprefix $(B)/$(REVISION)/src/,$(VERILOG_FILES))
+eco-equiv: $(B)/$(REVISION)/final/$(DESIGN_NAME).odb
+	$(call equiv_run,$(realpath build)/bauchi_jd/$(REVISION)/equiv,$(B)/$(REVISION)/final/$(DESIGN_NAME).v,$(B)/$(REVISION)/synth/stages)
+
+# The [frozen] exceptions of each revision against the base: every cell that
+# its patches removed, and its new flops by name.
+eco1_CHANGES = eco1
+eco2_CHANGES = eco1 eco2
+
+eco-except:
+	@$(foreach revision,$(ECO_REVISIONS),echo "$(revision): except = [$$(for change in $($(revision)_CHANGES); do \
+	  sed -n 's/^removed \([^ ]*\)$$/"\1"/p; s/^added \([^[]*\)\[.*/"\1*"/p' $(B)/$$change/final/patch.txt; done \
+	  | sort -u | paste -sd, | sed 's/,/, /g')]";)
+
 # SIGN-OFF
 # Every stage, then the full sign-off run on what they wrote
 # The sign-off command, then the project's own checks on the final views. All
 # of them run, and the target fails if any of them failed.
 SIGNOFF_ARGS ?=
 
-signoff: gds views check-floorplan
+signoff: gds views check-floorplan $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS))
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/final || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(SIGNOFF) run signoff/$(DESIGN_NAME)_$$revision.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks REVISION=$$revision || status=1; \
+	done; \
 	echo "signoff: own checks and sign-off command, exit $$status"; exit $$status
+
+# The project's own checks on a revision: scan shift with its chain lengths,
+# four states on its RTL and the clock report on its database.
+eco-checks:
+	@status=0; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(B)/$(REVISION)/final/$(DESIGN_NAME).v \
+	  SCAN_CHAIN_REPORT=$(B)/$(REVISION)/final/scan_chains.txt CHECKS=$(B)/$(REVISION)/checks || status=1; \
+	$(MAKE) four-state FOUR_STATE_SOURCE=$(B)/$(REVISION)/src CHECKS=$(B)/$(REVISION)/checks || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(B)/$(REVISION)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/$(REVISION)/final \
+	  CHECKS=$(B)/$(REVISION)/checks || status=1; \
+	exit $$status
 
 # CHECKS AND VIEWS
 congestion: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).odb
@@ -226,8 +343,10 @@ scan-shift-bad:
 	done
 	@echo "scan-shift-bad: 1 passed, 0 failed (all three planted faults found)"
 
+FOUR_STATE_SOURCE ?= .
+
 four-state:
-	@tclsh scripts/four_state.tcl . $(CHECKS)/four_state "$(call sim_run,four_state_tb,$(CHECKS)/four_state/files.f)"
+	@tclsh scripts/four_state.tcl $(FOUR_STATE_SOURCE) $(CHECKS)/four_state "$(call sim_run,four_state_tb,$(CHECKS)/four_state/files.f)"
 
 # A copy of the RTL loses the reset of sb_valid, which must then show as unknown.
 FOUR_STATE_BAD = $(CHECKS)/four_state_bad
@@ -258,11 +377,18 @@ clock-report:
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
-.PHONY: ci model-test
+.PHONY: ci model-test eco-bench
 model-test:
 	python3 -m pytest -q model
 
+# Each revision's patches apply, its model tests pass and its testbench passes.
+eco-bench: $(foreach revision,$(ECO_REVISIONS),$(B)/$(revision)/src/design.json)
+	@for revision in $(ECO_REVISIONS); do \
+	  $(SIGNOFF) run signoff/$(DESIGN_NAME)_$$revision.toml --only lock,design,bench --out $(B)/$$revision/function || exit 1; \
+	done
+
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
