@@ -98,7 +98,7 @@ def read_netlist(path, cells):
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     module = re.search(r"\bmodule\b(.*?)\bendmodule\b", text, re.S).group(1)
-    for statement in split_statements(module)[1:]:
+    for statement in split_top(module, ";")[1:]:
         statement = statement.strip()
         if not statement:
             continue
@@ -135,7 +135,7 @@ def read_netlist(path, cells):
             if not value:
                 continue
             if value.startswith("{"):
-                bits = [clean(bit) for bit in split_concat(value[1:-1])]
+                bits = [clean(bit) for bit in split_top(value[1:-1], ",", " ")]
                 for index, bit in enumerate(bits):
                     pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
             else:
@@ -157,43 +157,24 @@ def read_netlist(path, cells):
     return netlist
 
 
-def split_statements(module):
-    statements = []
-    current = []
-    index = 0
-    while index < len(module):
-        char = module[index]
-        if char == "\\":
-            end = index
-            while end < len(module) and not module[end].isspace():
-                end += 1
-            current.append(module[index:end])
-            index = end
-            continue
-        if char == ";":
-            statements.append("".join(current))
-            current = []
-        else:
-            current.append(char)
-        index += 1
-    statements.append("".join(current))
-    return statements
-
-
-def split_concat(body):
+def split_top(text, separator, escaped_suffix=""):
+    """Split Verilog text at a separator, keeping escaped names whole (an
+    escaped name runs to the next white space and may hold the separator).
+    An escaped name gets escaped_suffix appended, in place of the white space
+    that ended it."""
     parts = []
     current = []
     index = 0
-    while index < len(body):
-        char = body[index]
+    while index < len(text):
+        char = text[index]
         if char == "\\":
             end = index
-            while end < len(body) and not body[end].isspace():
+            while end < len(text) and not text[end].isspace():
                 end += 1
-            current.append(body[index:end] + " ")
+            current.append(text[index:end] + escaped_suffix)
             index = end
             continue
-        if char == ",":
+        if char == separator:
             parts.append("".join(current))
             current = []
         else:
