@@ -201,9 +201,11 @@ endef
 
 $(foreach name,$(ECO_REVISIONS),$(eval $(call revision,$(name))))
 
-# Proof of a revision's routed netlist against its patched RTL
+# Proof of a revision's routed netlist against its patched RTL. It has no
+# prerequisite, since the RTL list below would pass on to the base stages.
 eco-equiv: VERILOG_FILES := $(addprefix $(B)/$(REVISION)/src/,$(VERILOG_FILES))
-eco-equiv: $(B)/$(REVISION)/final/$(DESIGN_NAME).odb
+eco-equiv:
+	@test -f $(B)/$(REVISION)/final/$(DESIGN_NAME).v || { echo "eco-equiv: build $(REVISION) first"; exit 1; }
 	$(call equiv_run,$(realpath build)/bauchi_jd/$(REVISION)/equiv,$(B)/$(REVISION)/final/$(DESIGN_NAME).v,$(B)/$(REVISION)/synth/stages)
 
 # The [frozen] exceptions of each revision against the base: every cell that
