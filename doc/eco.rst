@@ -1,0 +1,102 @@
+Functional changes after the freeze
+===================================
+
+The frozen design (revision 0) is delivered together with two revisions
+that each add one functional change to the routed database of the
+revision before. Revision 0's RTL, scripts and database stay as they
+are, so ``make`` still rebuilds it, and each change is kept as a patch in
+``eco/`` together with its model and test changes.
+
+==========  ===========================  ==============================
+revision    change                       patches
+==========  ===========================  ==============================
+0           frozen design                none
+1           ECO 1, soft-bit quantizer    ``eco/eco1.patch``
+2           ECO 1 and ECO 2, peak range  ``eco/eco1.patch``,
+                                         ``eco/eco2.patch``
+==========  ===========================  ==============================
+
+ECO 1 changes the quantizers in sb_out from truncation to rounding to the
+nearest step, ties away from zero, with symmetric saturation at plus or
+minus 31. ECO 2 adds the field PEAK_RANGE (bits 10:8, reset value 7) to
+register SHIFT_TEST. In the second pass of the shift test a shift is then
+active only when its window energy is above the noise threshold and also
+reaches E_max >> PEAK_RANGE. Each revision's specification, interface and
+model are the patched copies of ``doc/`` and ``model/``.
+
+Building a revision
+-------------------
+
+``make eco1`` and ``make eco2`` build a revision in these steps, each
+rerun only when the content of its inputs changes:
+
+#. The sources (``rtl/``, ``tb/``, ``model/``, ``tests/``, ``doc/`` and
+   ``design.json``) are copied to ``build/bauchi_jd/NAME/src`` and the
+   revision's patches are applied in order. The patched model writes the
+   bench cases and its tests must pass. ``flow/eco_design.py`` writes the
+   revision's design description, which points the sign-off command at the
+   copy and the testbench at the copy's cases (``+cases=``).
+#. The patched RTL is synthesized with the script of revision 0.
+#. ``flow/eco_patch.py`` finds the patch of the routed netlist (below).
+#. ``flow/eco.tcl`` applies it to the routed database of the revision
+   before and routes the result (below).
+#. ``make eco1-gds`` and ``eco1-views`` write the GDS and the hand-off
+   views, as for revision 0.
+
+Finding the patch
+-----------------
+
+Synthesis of the patched RTL restructures logic far from the change, so
+a fresh netlist cannot be compared gate by gate with the routed one. The
+patch is found by function instead:
+
+- Both netlists are simulated on the same 4,096 random patterns at the
+  register outputs, ports and SRAM outputs (named alike in both). A net's
+  signature is its value over all patterns. A quarter of the patterns
+  each has ones with probability 1/2, 1/4, 3/4 and 1/16, so that wide
+  compares and decoders toggle.
+- A register input whose signature differs between the two netlists takes
+  a new fan-in. Its cone is copied from the new netlist down to nets that
+  the routed netlist already carries, found by equal signature (only for
+  signatures with at least 16 ones and 16 zeros, so that rare and
+  constant functions are always copied).
+- A register of the new netlist that the routed one lacks is added as its
+  scan twin.
+- Cells whose every load is gone are removed, with the antenna diodes of
+  their nets.
+- The new cells are placed by repeated averaging over the cells that
+  share their nets, with the routed cells held in place.
+- A new flop takes the clock leaf net and scan enable of the nearest flop
+  of its clock, and is put into that flop's chain after it.
+
+Equal signatures are a hint only. Each revision is proved equal to its
+synthesis and to its RTL by the sign-off command (checks equiv and rtl).
+
+Applying it to the routed database
+----------------------------------
+
+``flow/eco.tcl`` reads the routed database, removes the fill, starts an
+incremental global route and makes the edits. Every cell of the start is
+then locked, so that legalization moves only new cells, and a new cell
+whose NPC layer would come too close to a neighbour's is padded. Repair
+may change only new cells and the nets that the patch touched: slew, load,
+setup and hold are repaired on placement estimates, the touched nets are
+routed, and the repair runs once more on the extracted wires. Antenna
+repair, fill and the database checks of revision 0 follow. The stage
+stops with an error if any cell of the start has moved or changed size.
+
+Sign-off of a revision
+----------------------
+
+``signoff/bauchi_jd_eco1.toml`` and ``signoff/bauchi_jd_eco2.toml`` use
+the limits and the common configuration of revision 0, the revision's
+design description and netlists, and a ``[frozen]`` table against the
+routed database of revision 0. It keeps the ports, the clock trees, the
+placement of every cell, the pins, their order and the outline. Its
+exceptions are the cells that the patches removed and the new flops,
+which ``make eco-except`` prints from the patch reports. Each revision
+has its own target: at most 400 cells added or moved against revision 0.
+
+``make signoff`` runs the sign-off command on revision 0 and both
+revisions, and the project's own scan, four-state and clock checks on
+each (``make eco-checks REVISION=eco1``).
