@@ -466,10 +466,17 @@ class Patch:
             source = self.rectify(self.old.insts[old_name][1][pin], new_net, old_name)
             self.disconnect.append((old_name, pin))
             self.connect.append((old_name, pin, source))
+        # A new flop's input that the database already carries, such as a reset, is joined
+        # once the flop is placed, to the nearest net of that function (a leaf of a reset
+        # tree, not its root).
+        deferred = []
         for new_name in added:
             new_master, new_pins = self.new.insts[new_name]
             for pin in data_inputs(self.cells[new_master], new_pins):
-                self.connect.append((new_name, pin, self.realize(new_pins[pin], new_name)))
+                if self.reusable(new_pins[pin]):
+                    deferred.append((new_name, pin, self.new_signatures.value(new_pins[pin])))
+                else:
+                    self.connect.append((new_name, pin, self.realize(new_pins[pin], new_name)))
 
         outputs_changed = []
         for port, direction in sorted(self.new.ports.items()):
@@ -481,8 +488,39 @@ class Patch:
             raise SystemExit(f"eco patch: output ports change, which this patch does not handle: {outputs_changed}")
         dead_cells, dead_nets = self.sweep(removed)
         self.place(set(dead_cells))
+        self.join_nearest(deferred, set(dead_cells), set(dead_nets))
         self.join_registers(added, new_registers)
         return changed, added, removed, dead_cells, dead_nets
+
+    def reusable(self, net):
+        """Whether realize() would take a net of the new netlist from the database by signature."""
+        if net in self.realized:
+            return False
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        if self.new_signatures.kind(driver[0]) in ("register", "constant"):
+            return False
+        return self.new_signatures.value(net) in self.by_signature
+
+    def join_nearest(self, deferred, dead_cells, dead_nets):
+        """Each deferred pin of a placed new flop takes the database net of its function whose
+        driver lies nearest, among the nets that the patch keeps."""
+        placed = {name: place for name, _, place in self.made_cells}
+        for new_name, pin, value in deferred:
+            x0, y0 = placed[new_name]
+            options = []
+            for net in self.by_signature[value]:
+                driver = self.old.driver[net]
+                if net in dead_nets or driver[0] in dead_cells:
+                    continue
+                there = None if driver[0] == "port" else self.locations.get(driver[0])
+                far = float("inf") if there is None else abs(there[0] - x0) + abs(there[1] - y0)
+                options.append((far, net))
+            if not options:
+                raise SystemExit(f"eco patch: no net of the database is left for {new_name}/{pin}")
+            self.reused += 1
+            self.connect.append((new_name, pin, min(options)[1]))
 
     def create_registers(self, added):
         """New flops as scan twins with their outputs; clock and chain come once they are placed."""
@@ -698,15 +736,24 @@ def main():
     patch = Patch(args, cells)
     changed, added, removed, dead_cells, dead_nets = patch.run()
 
+    # New cells and nets take the database's form of a name from an escaped identifier, with
+    # its brackets escaped, as the names that the layout tools read from the netlist have;
+    # otherwise parasitics written from the layout name them apart from the netlist.
+    made = {name for name, _, _ in patch.made_cells} | set(patch.made_nets)
+
+    def database_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]") if name in made else name
+
     with open(args.out, "w") as out:
         out.write("# Written by flow/eco_patch.py from the routed netlist and the new synthesis.\n")
         out.write(f"set eco_disconnect [list {' '.join('[list ' + tcl_list(d) + ']' for d in patch.disconnect)}]\n")
         out.write(f"set eco_remove [list {tcl_list(dead_cells)}]\n")
         out.write(f"set eco_remove_nets [list {tcl_list(dead_nets)}]\n")
-        out.write(f"set eco_nets [list {tcl_list(patch.made_nets)}]\n")
-        cells_text = " ".join("[list {%s} %s %d %d]" % (n, m, x, y) for n, m, (x, y) in patch.made_cells)
+        out.write(f"set eco_nets [list {tcl_list(database_name(n) for n in patch.made_nets)}]\n")
+        cells_text = " ".join("[list {%s} %s %d %d]" % (database_name(n), m, x, y) for n, m, (x, y) in patch.made_cells)
         out.write(f"set eco_cells [list {cells_text}]\n")
-        out.write(f"set eco_connect [list {' '.join('[list ' + tcl_list(c) + ']' for c in patch.connect)}]\n")
+        connect = [(database_name(inst), pin, database_name(net)) for inst, pin, net in patch.connect]
+        out.write(f"set eco_connect [list {' '.join('[list ' + tcl_list(c) + ']' for c in connect)}]\n")
 
     # chain lengths with the new flops, for the scan shift check
     lines = []
