@@ -118,7 +118,7 @@ proc repair_new {} {
         }
     }
     with_control_nets_live {
-        repair_design
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     }
     repair_timing -setup -skip_remap -setup_margin $::env(GRT_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
@@ -126,7 +126,21 @@ proc repair_new {} {
     foreach object $kept { $object setDoNotTouch 0 }
 }
 
-# route_changed: new and changed cells lose their wires and are routed again
+# route_changed: nets of the patch lose their wires and are routed again where
+# their pins changed since they were last routed (a new or resized cell, a moved
+# cell, a pin added or taken away) or they have no wire. A net that a repair left
+# as it was keeps the wire that the repair was judged on.
+set routed_state {}
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                          [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
 proc route_changed {} {
     set block [ord::get_db_block]
     set moved {}
@@ -140,13 +154,24 @@ proc route_changed {} {
         }
     }
     if {[llength $moved] > 0} { error "eco: [llength $moved] cells of the start moved or changed: [join $moved {; }]" }
+    set count 0
     foreach name [dict keys $::touched] {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [dict exists $::routed_state $name]
+            && [dict get $::routed_state $name] eq [net_state $net]} continue
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr count
     }
-    puts "eco: [dict size $::touched] nets routed again"
+    puts "eco: $count of [dict size $::touched] nets of the patch routed again"
     global_route -end_incremental
     detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+    set ::routed_state {}
+    foreach name [dict keys $::touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set ::routed_state $name [net_state $net] }
+    }
 }
 
 estimate_parasitics -placement
@@ -160,6 +185,81 @@ report_worst_slack -min
 global_route -start_incremental
 repair_new
 route_changed
+
+# SLEW OF THE NEW DRIVERS ON THE ROUTED WIRES
+# Routing the repaired nets again can leave a new driver at the slew limit,
+# which repair_design then no longer mends. Each new cell whose net has a slew
+# above the SDC's limit less SLEW_MARGIN takes the next drive strength of its
+# function, its nets are routed again and the wires extracted, for at most
+# three rounds; a new driver still above the limit itself stops the stage.
+proc sdc_slew_limit {} {
+    set file [open $::env(SDC_FILE)]
+    set text [read $file]
+    close $file
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+        error "eco: no set_max_transition on the design in $::env(SDC_FILE)"
+    }
+    return $limit
+}
+proc next_drive {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} { return "" }
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {[regexp "^[string map {. \\.} $family](\[0-9\]+)\$" $name -> other] && $other > $size
+                && ($best eq "" || $other < [lindex $best 0])} {
+                set best [list $other $name]
+            }
+        }
+    }
+    return [lindex $best 1]
+}
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} { error "eco: no timing pin for [[$iterm getInst] getName]" }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+# new_drivers_over: each new cell that drives a net with a slew above the bound
+proc new_drivers_over {bound} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set slew [net_slew $net]
+            if {$slew > $bound} { lappend found [list $inst $slew] }
+        }
+    }
+    return $found
+}
+set slew_limit [sdc_slew_limit]
+set slew_bound [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+for {set round 1} {$round <= 3} {incr round} {
+    source flow/extract.tcl
+    set changed {}
+    foreach item [new_drivers_over $slew_bound] {
+        lassign $item inst slew
+        set bigger [next_drive [[$inst getMaster] getName]]
+        if {$bigger eq ""} continue
+        lappend changed "[$inst getName] [format %.3f $slew] ns [[$inst getMaster] getName] -> $bigger"
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+    }
+    puts "eco: slew round $round, [llength $changed] new drivers above $slew_bound ns resized: [join $changed {; }]"
+    if {[llength $changed] == 0} break
+    global_route -start_incremental
+    legalize_new
+    route_changed
+}
+source flow/extract.tcl
+set over [lmap item [new_drivers_over $slew_limit] { format "%s %.3f ns" [[lindex $item 0] getName] [lindex $item 1] }]
+if {[llength $over] > 0} { error "eco: new drivers above the slew limit of $slew_limit ns: [join $over {; }]" }
 
 # ANTENNAS
 set cells_before [llength [$block getInsts]]
