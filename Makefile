@@ -127,7 +127,7 @@ eco1_CHAINS   = $(B)/gplace/scan_chains.txt
 eco2_PATCHES  = eco/eco1.patch eco/eco2.patch
 eco2_START    = $(B)/eco1/final
 eco2_CHAINS   = $(B)/eco1/final/scan_chains.txt
-ECO_VARS      = GRT_SETUP_MARGIN GRT_HOLD_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
+ECO_VARS      = GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
                 RCX_RULES_slow RCX_RULES_fast ECO_IGNORED
 
 .PHONY: $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS)) eco-except eco-checks eco-equiv
@@ -225,11 +225,12 @@ eco-except:
 SIGNOFF_ARGS ?=
 
 SIGNOFF_CONFIGS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
-SIGNOFF_JOBS    = 2
+SIGNOFF_JOBS    = 1
 
-# The sign-off command runs on revision 0 and the revisions two at a time (a
-# third at once exceeds the machine's memory), each into its own log, which is
-# shown when it ends.
+# The sign-off command runs on revision 0 and the revisions one after another,
+# each into its own log, which is shown when it ends. Two at once on this
+# 47 GB machine lost the routing rules check of one of them to the memory
+# limit.
 signoff: gds views check-floorplan $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS))
 	@status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
