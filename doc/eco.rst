@@ -67,10 +67,19 @@ patch is found by function instead:
 - The new cells are placed by repeated averaging over the cells that
   share their nets, with the routed cells held in place.
 - A new flop takes the clock leaf net and scan enable of the nearest flop
-  of its clock, and is put into that flop's chain after it.
+  of its clock, and is put into that flop's chain after it. Any other
+  input of a new flop that the database already carries, such as its
+  reset, is joined once the flop is placed, to the net of that function
+  whose driver lies nearest (a leaf of the reset tree, not its root).
+- New cells and nets are named as the database names cells that it read
+  from the netlist, with the brackets of an escaped name escaped, so that
+  parasitics written from the layout name them as the netlist does.
 
-Equal signatures are a hint only. Each revision is proved equal to its
-synthesis and to its RTL by the sign-off command (checks equiv and rtl).
+Equal signatures are a hint only. Each revision's routed netlist is
+proved equal to its patched RTL by ``make eco-equiv`` (with scan_en held
+at 0), and the sign-off command proves it against the revision's
+synthesis (check equiv) and against the RTL (check rtl, which leaves 422
+of about 41,500 compare points to 20,000 random cycles).
 
 Applying it to the routed database
 ----------------------------------
@@ -78,12 +87,21 @@ Applying it to the routed database
 ``flow/eco.tcl`` reads the routed database, removes the fill, starts an
 incremental global route and makes the edits. Every cell of the start is
 then locked, so that legalization moves only new cells, and a new cell
-whose NPC layer would come too close to a neighbour's is padded. Repair
-may change only new cells and the nets that the patch touched: slew, load,
-setup and hold are repaired on placement estimates, the touched nets are
-routed, and the repair runs once more on the extracted wires. Antenna
-repair, fill and the database checks of revision 0 follow. The stage
-stops with an error if any cell of the start has moved or changed size.
+whose NPC layer would come too close to a neighbour's is padded.
+
+Repair may change only new cells and the nets that the patch touched.
+Slew and load are repaired with the margins of revision 0's flow, and
+setup and hold with its route-stage margins, first on placement estimates
+and again on the extracted wires. After each repair only the nets whose
+pins changed since they were last routed lose their wires and are routed
+again, so a net that the repair left alone keeps the wire that it was
+judged on. A new driver whose net is then still above the SDC's slew
+limit less the margin takes the next drive strength of its function, for
+at most three rounds of routing and extraction.
+
+Antenna repair, fill and the database checks of revision 0 follow. The
+stage stops with an error if any cell of the start has moved or changed
+size, or if a new driver is above the slew limit.
 
 Sign-off of a revision
 ----------------------

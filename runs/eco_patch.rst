@@ -77,3 +77,69 @@ A setup margin of 0.3 ns for the new logic, in place of the 0.05 ns of the
 base flow, was tried on ECO 1. The repair on extracted wires then inserted
 124 buffers, and hold repair changed a cell of the start, which the stage
 refuses, so the base margin stays.
+
+First sign-off of the revisions
+-------------------------------
+
+The layouts in the last rows above went through the sign-off command on
+2026-12-21, both runs at once. Revision 1 passed. Revision 2 failed::
+
+    FAIL  parasitics   13 of 68345 loaded nets have no or partial parasitics (unrouted or open?): _000557_, clknet_leaf_154_clk_core, ...
+    FAIL  electrical   slew/func/ss_100C_1v60: 6 pins over; worst clkbuf_0__000557_/A 2.285 ns (at most 0.75)
+    ERROR power        the parasitics do not fit the layout (instance u_csr.cfg_peak_range\[0\]$_DFFE_PP1P_:SET_B not found)
+    ERROR routing      rules: openroad exited with -9
+
+There were three causes:
+
+- The 13 nets were exactly those on a pin of the three new flops. The
+  patch named the flops with plain brackets, where the database keeps the
+  brackets of every escaped netlist name escaped, so the extracted
+  parasitics named them apart from the netlist. New cells and nets now
+  take the escaped form.
+- The new flops' asynchronous set took the root of the reset tree
+  (net _000557_, between the reset mux and the tree's first buffer), since
+  a flop that is not yet placed saw every net of that function at the same
+  distance. The patch now joins such inputs after placement, to the
+  nearest net of the same function (a tree leaf).
+- The rules check of the routing was killed for memory while the other
+  run was in its own heavy checks. ``make signoff`` now runs one
+  configuration at a time.
+
+Slew after routing
+------------------
+
+The ECO stage's own report on the final wires then showed new drivers at
+or just over the 0.75 ns limit, which the repair before the last route had
+judged to be inside it:
+
+================================  ===========  ==========  ============
+ECO stage                         cells added  setup WNS   slew misses
+================================  ===========  ==========  ============
+ECO 1, repair without margin      84           +0.104 ns   0
+ECO 2, repair without margin      229          +0.104 ns   3 (0.76 ns)
+ECO 1, base margins (20%)         88           +0.081 ns   4 (0.75 ns)
+ECO 2, base margins (20%)         281          +0.081 ns   10 (0.79 ns)
+ECO 1, and drive rounds           88           +0.028 ns   0
+ECO 2, and drive rounds           283          +0.028 ns   0
+================================  ===========  ==========  ============
+
+Every row routes again only the nets whose pins changed since their last
+route. The misses sat on new drivers whose nets were routed again after
+the last repair (eco1_cell_39, an xor2_1 at 0.752 ns, was one of them),
+and repair_design reported that it could not mend them. The stage now
+uses the base flow's slew and load margins and then gives each new driver
+above the limit less the margin the next drive strength, routes its nets
+again and extracts, in up to three rounds. One round sufficed in both
+revisions (eco1_cell_39 to xor2_2, and a buffer of each revision one size
+up). Setup fell from +0.081 to +0.028 ns in the stage's report. The
+worst path runs from stage_re[0] through the carry chain into the FIFO,
+and the larger xor2 loads that chain (the COUT delay of _036194_ rose
+from 1.02 to 1.07 ns). Cells added are
+counted against the revision before, so revision 2 has 371 against
+revision 0.
+
+The stage's stop on a new driver above the limit was seen to fail once:
+a copy of ``flow/eco.tcl`` with no drive rounds, run on revision 1's patch,
+ended with::
+
+    Error: eco_no_rounds.tcl, 262 eco: new drivers above the slew limit of 0.75 ns: eco1_cell_39 0.752 ns
