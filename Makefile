@@ -225,15 +225,15 @@ eco-except:
 SIGNOFF_ARGS ?=
 
 SIGNOFF_CONFIGS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
-SIGNOFF_JOBS    = 1
 
-# The sign-off command runs on revision 0 and the revisions one after another,
-# each into its own log, which is shown when it ends. Two at once on this
-# 47 GB machine lost the routing rules check of one of them to the memory
-# limit.
+# The sign-off command runs on revision 0 and the revisions one after another.
+# Two at once on this 47 GB machine lost the routing rules check of one of
+# them to the memory limit.
 signoff: gds views check-floorplan $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS))
 	@status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/final || status=1; \
@@ -241,12 +241,6 @@ signoff: gds views check-floorplan $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffi
 	  $(MAKE) eco-checks REVISION=$$revision || status=1; \
 	done; \
 	echo "signoff: own checks and sign-off command, exit $$status"; exit $$status
-
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
-signoff-run-%:
-	@mkdir -p $(B)/signoff_logs; status=0; \
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS) > $(B)/signoff_logs/$*.log 2>&1 || status=1; \
-	cat $(B)/signoff_logs/$*.log; exit $$status
 
 # The project's own checks on a revision: scan shift with its chain lengths,
 # four states on its RTL and the clock report on its database.
