@@ -160,3 +160,33 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.826 (placed cells)
      - 50.8%
+   * - eco_patch (eco_patch.rst)
+     - 2026-12-21
+     - revisions 1 and 2 patched into the routed database, final wires
+     - +0.028 / 0 (flow's report, both revisions)
+     - +4.193 / 0 (flow's report)
+     - +0.127 (fast, flow's report)
+     - not run
+     - 0 (router)
+     - 88 and 283 cells added
+     - 51.0%
+   * - signoff_eco2 (signoff_5.rst)
+     - 2026-12-21
+     - whole sign-off run of revision 2: SIGNOFF PASS
+     - +0.204 / 0 (func, ss)
+     - slack passes
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.828 (placed cells)
+     - not reported
+   * - signoff_5 (signoff_5.rst)
+     - 2026-12-22
+     - make signoff from a clean checkout, revisions included: SIGNOFF PASS for all three, own checks pass
+     - +0.674 (rev. 0), +0.204 (rev. 1 and 2)
+     - slack passes
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826, 0.826, 0.828 (placed cells)
+     - 46.05% starting (floorplan check)
