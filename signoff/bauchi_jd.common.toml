@@ -154,10 +154,7 @@ reason = "the slave treats NONSEQ and SEQ alike, and IDLE and BUSY alike, so onl
 
 # OUTLINE
 # Frozen with the RTL: 5048.50 x 1262.08 um, from 46% starting utilization.
-[[goal]]
-figure = "die_area_um2"
-max = 6371611
-
+# The area stands in the locked limits.
 [[goal]]
 figure = "die_width_um"
 max = 5048.5
