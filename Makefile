@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -267,6 +267,19 @@ ir: place
 	@mkdir -p $(B)/ir
 	$(call pnr_run,flow/ir_drop.tcl,$(B)/ir/ir.log)
 	@cat $(B)/ir/summary.txt; grep -h "Net  \|Worstcase IR drop\|Percentage drop" $(B)/ir/vccd1.txt $(B)/ir/vssd1.txt
+
+# Read margin of the SRAMs at the slow corner on the finished database. The
+# late derate of the macros rises until a read path fails. It builds nothing.
+SRAM_MARGIN_SPEF ?= $(B)/final/max.spef
+SRAM_MARGIN_DIR   = $(B)/sram_margin/$(basename $(notdir $(SRAM_MARGIN_SPEF)))
+
+sram-margin: export STAGE_INPUT = $(B)/final/$(DESIGN_NAME).odb
+sram-margin: export STAGE_DIR = $(SRAM_MARGIN_DIR)
+sram-margin: export SRAM_MARGIN_SPEF := $(SRAM_MARGIN_SPEF)
+sram-margin:
+	@mkdir -p $(SRAM_MARGIN_DIR)
+	$(call pnr_run,flow/sram_margin.tcl,$(SRAM_MARGIN_DIR)/sram_margin.log)
+	@cat $(SRAM_MARGIN_DIR)/summary.txt
 
 images: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).def
 images: export STAGE_DIR = $(B)/images

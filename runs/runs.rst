@@ -190,3 +190,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.826, 0.826, 0.828 (placed cells)
      - 46.05% starting (floorplan check)
+   * - sram_margin (sram_margin.rst)
+     - 2026-12-22
+     - read margin of the routed base at ss alone, up to an SRAM late derate of 10.53 (read time 5.00 ns after the falling edge, estimate)
+     - +0.430 / 0 (flow's wires), worst read path +4.477 (+4.520 on sign-off's SPEF)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - not changed
+     - not changed
