@@ -132,8 +132,8 @@ ECO_VARS      = GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CE
 
 .PHONY: $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS)) eco-except eco-checks eco-equiv
 
-# revision NAME: its sources, synthesis, layout patch and GDS
-define revision
+# sources NAME: the patched copy, its cases and its design description
+define revision_sources
 $(B)/$(1)/src.sha: FORCE
 	$$(call hash, find $(ECO_SOURCES) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $($(1)_PATCHES) flow/eco_design.py)
 
@@ -145,6 +145,11 @@ $(B)/$(1)/src/design.json: $(B)/$(1)/src.sha
 	cd $(B)/$(1)/src && python3 model/make_cases.py > ../cases.log && python3 -m pytest -q model > ../model_tests.log \
 	  || { tail -20 ../model_tests.log; exit 1; }
 	python3 flow/eco_design.py $(B)/$(1)/src $(B)/$(1)/design.json
+endef
+
+# revision NAME: its sources, synthesis, layout patch and GDS
+define revision
+$(call revision_sources,$(1))
 
 $(B)/$(1)/synth/inputs.sha: $(B)/$(1)/src/design.json $(SRAM_LIB) FORCE
 	$$(call hash, cat $(B)/$(1)/src.sha; sha256sum $(SDC_FILE) $(SYNTH_SCRIPT) $(SRAM_LIB); $$(call settings,$(filter-out VERILOG_FILES,$(SYNTH_VARS))))
@@ -398,7 +403,7 @@ clock-report:
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
-.PHONY: ci model-test eco-bench
+.PHONY: ci model-test eco-bench eco2-alone-bench
 model-test:
 	python3 -m pytest -q model
 
@@ -408,8 +413,17 @@ eco-bench: $(foreach revision,$(ECO_REVISIONS),$(B)/$(revision)/src/design.json)
 	  $(SIGNOFF) run signoff/$(DESIGN_NAME)_$$revision.toml --only lock,design,bench --out $(B)/$$revision/function || exit 1; \
 	done
 
+# ECO 2 on revision 0 without ECO 1, for a stepping that takes ECO 2 alone.
+# Its sources are built and benched here, but no layout of it is made.
+eco2_alone_PATCHES = eco/eco2.patch
+$(eval $(call revision_sources,eco2_alone))
+
+eco2-alone-bench: $(B)/eco2_alone/src/design.json
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco2_alone.toml --only lock,design,bench --out $(B)/eco2_alone/function
+
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
+	$(MAKE) eco2-alone-bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad

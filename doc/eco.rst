@@ -118,3 +118,26 @@ has its own target: at most 400 cells added or moved against revision 0.
 ``make signoff`` runs the sign-off command on revision 0 and both
 revisions, and the project's own scan, four-state and clock checks on
 each (``make eco-checks REVISION=eco1``).
+
+Revision order
+--------------
+
+ECO 1 is held until its scaling is approved, and ECO 2 may go into the
+next stepping without it. That stepping takes the sources of revision 0
+with ``eco/eco2.patch`` alone. The patch applies to them with line
+offsets only, and the two patches in either order give the sources of
+revision 2. ``make eco2-alone-bench``, which ``make ci`` runs, builds
+these sources in ``build/bauchi_jd/eco2_alone/src`` by the steps of a
+revision, and the patched model's tests and the testbench must pass on
+them. Its configuration ``signoff/bauchi_jd_eco2_alone.toml`` names only
+the design description.
+
+No layout of this combination exists. The same ECO flow would make one
+as a revision ``eco2_alone`` in ``ECO_REVISIONS``, with ``eco/eco2.patch``
+as its only ``PATCHES`` entry, the routed database of revision 0
+(``$(B)/final``) as ``START``, its chain report as ``CHAINS`` and its own
+patch report as ``CHANGES``. The configuration would then need the files
+of that layout, the 400-cell target and a ``[frozen]`` table against
+revision 0 with the exceptions that ``make eco-except`` prints for it.
+The list of revision 2 cannot serve, because it holds the cells of ECO 1
+and ECO 2's patch report there is taken against revision 1.
