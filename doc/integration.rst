@@ -90,6 +90,44 @@ ahb_* outputs, irq    clk_fabric out       10.6 ns
   The slave inserts wait states for every transfer (typically 8 to 12
   clk_fabric cycles), so the bus sees no core timing.
 
+Clock insertion delay
+---------------------
+
+The chip balances its trees against the delay from each clock pin to the
+block's flops. The figures below (ns) come from the run
+``make clock-report`` on the routed database of revision 0 with the
+finish stage's extraction (max RC at ss, min RC at ff), in functional
+mode. A flop's delay is taken midway between its early and late arrival
+under the 5% derate, and skew is the latest flop less the earliest. The
+clock report has no typical corner. The last column is the sign-off
+command's mean from its report on the same layout, whose clk_core
+figures signoff_4 records.
+
+==========  ======  ======  =====  =====  =====  =====  ==============  =============
+clock       corner  flops   min    mean   max    skew   SRAM clk pins   sign-off mean
+==========  ======  ======  =====  =====  =====  =====  ==============  =============
+clk_core    ss      13,535  3.806  4.131  4.353  0.547  3.816 to 4.169  4.269
+clk_core    tt                                                          2.435
+clk_core    ff      13,535  1.452  1.561  1.605  0.153  1.462 to 1.573  1.653
+clk_fabric  ss      119     1.013  1.026  1.045  0.032                  1.085
+clk_fabric  tt                                                          0.637
+clk_fabric  ff      119     0.398  0.405  0.414  0.016                  0.437
+==========  ======  ======  =====  =====  =====  =====  ==============  =============
+
+- The same run on revision 1 gives the same figures to the picosecond.
+  Revision 2 joins its three PEAK_RANGE flops to two clk_core leaves, and
+  the router rebuilt the wires of those leaves and of some tree nets
+  beside its new wires, while the tree's cells stayed in place. Its
+  clk_core mean becomes 4.134 and 1.562 ns, its latest flop 4.372 and
+  1.628 ns and its skew 0.567 and 0.175 ns (ss and ff). clk_fabric moves
+  by 1 ps at most.
+- The sign-off command extracts its own parasitics from the DEF and
+  computes its own arrivals. Its means lie 0.03 to 0.14 ns (3 to 8%)
+  above the clock report's, and its clk_core skew of 0.649 ns, taken
+  between the gated and the free branches, exceeds the report's by
+  0.10 ns. For revision 2 it gives 4.273, 2.437 and 1.654 ns and 0.673 ns
+  of skew (signoff_eco2).
+
 Pin sides
 ---------
 
@@ -139,6 +177,17 @@ and east ends of its met5 straps to every cell and SRAM pin, with each
 SRAM drawing 3 mW. The drop of the chip grid up to those feed points is
 not in the block's share and must come out of the chip's own budget.
 
+Metal fill and density
+----------------------
+
+The block's rows hold fill cells, and nothing else is filled. No metal
+fill is drawn on li1 or met1 to met4, and the block's density has never
+been checked, since the sign-off configuration has no density check.
+The chip's metal fill and density check must therefore cover the whole
+block, the SRAMs included, which the block's DRC took as black boxes.
+The LEF blocks every layer over the whole block, so fill must be placed
+on the merged GDS.
+
 SRAM timing views
 -----------------
 
@@ -172,3 +221,44 @@ functional mode           scan_en = 0, test_mode = 0
   clocks run during shift.
 - The chains are stitched after placement. In functional mode scan_out
   carries no meaning.
+
+Hand-off views
+--------------
+
+Each revision keeps its views in its own folder: ``build/bauchi_jd`` for
+revision 0, ``build/bauchi_jd/eco1`` for revision 1 (ECO 1) and
+``build/bauchi_jd/eco2`` for revision 2 (ECO 1 and ECO 2). The targets
+below build revision 0. A revision is built by ``make eco1``,
+``eco1-gds`` and ``eco1-views`` in their place (and the same for eco2).
+
+========  =================================  ======  ==========================================
+view      file in the revision's folder      target  contents
+========  =================================  ======  ==========================================
+database  ``final/bauchi_jd.odb``            finish  routed and filled layout, from which the
+                                                     next revision starts
+DEF       ``final/bauchi_jd.def``            finish  the same layout, read by the GDS stream
+                                                     and by sign-off
+GDS       ``final/bauchi_jd.gds``            gds     the kit's cell layouts and the SRAM's own,
+                                                     pin shapes copied to datatype 20
+LEF       ``views/bauchi_jd.lef``            views   abstract, signal pins on met2 and met3,
+                                                     supply pins on met5 at the straps' ends,
+                                                     every layer blocked inside
+Liberty   ``views/bauchi_jd_slow.lib``,      views   timing model of each corner on its own
+          ``_typical.lib``, ``_fast.lib``            extraction, the SRAM's typical view in each
+netlist   ``views/bauchi_jd.v``              views   without fill and tap cells or supplies
+netlist   ``views/bauchi_jd_pg.v``           views   every cell, with its supply pins
+netlist   ``final/bauchi_jd.v``              finish  every cell without supplies, as the scan
+                                                     check and the revisions read it
+SPEF      ``views/bauchi_jd_slow.spef``,     views   extraction with the kit's max, nominal
+          ``_typical.spef``, ``_fast.spef``          and min RC rules
+SPEF      ``final/max.spef``, ``min.spef``   finish  max and min RC, read by the clock report
+SDC       ``views/bauchi_jd_func.sdc``,      views   each mode after the tree, propagated
+          ``bauchi_jd_shift.sdc``                    clocks, port delays against a register
+                                                     at the mean arrival
+SDC       ``views/bauchi_jd_model.sdc``      views   the functional SDC without the clock
+                                                     ports' driving cells, for the Liberty
+========  =================================  ======  ==========================================
+
+- The LEF and both mode SDCs are the same files in all three revisions.
+- The timing models leave out exceptions given with -through or -to, so
+  a model can be tighter than the block's own timing.
