@@ -507,9 +507,14 @@ lanes  estimate (2 x S x 784)     measured, last chip to last beat (unit bench)
 6      12,544                     13,690
 =====  =========================  =============================================
 
-NUM_LANES is 3. The first synthesis with 4 lanes gave 56,100 cells, and
-3 lanes comes nearest the planned size of about 36,000 (runs/ records both
-counts). At 3 lanes the slot takes 24,306 cycles, 19% under the budget.
+NUM_LANES is 3. The requirements estimate the block at about 36,000
+cells and warn that the estimate may be well off. The first synthesis
+with 4 lanes gave 56,100 cells and 3 lanes gave 47,400, the nearest of
+the 3 to 6 lanes that the architecture allows (run record "Lane
+count"). The planned size is therefore about 47,400 cells at 3 lanes. The
+locked cell ceiling of 72,000 is twice the estimate, as an allowance for
+synthesis settings, and the lane-count rule holds the size below it. At
+3 lanes the slot takes 24,306 cycles, 19% under the budget.
 
 Risks
 -----
