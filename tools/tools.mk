@@ -3,6 +3,9 @@ SYNTH      = gatesyn
 PNR        = laypnr
 EQUIV      = eqcheck
 VIEWER     = openroad
+
+# The open extractor, which sign-off runs too, for the ECO stage
+export EXTRACTOR = openroad -no_splash -no_init -threads 1 -exit
 SIGNOFF    = signoff
 
 SYNTH_SCRIPT = tools/synth.tcl
