@@ -127,8 +127,8 @@ eco1_CHAINS   = $(B)/gplace/scan_chains.txt
 eco2_PATCHES  = eco/eco1.patch eco/eco2.patch
 eco2_START    = $(B)/eco1/final
 eco2_CHAINS   = $(B)/eco1/final/scan_chains.txt
-ECO_VARS      = GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
-                RCX_RULES_slow RCX_RULES_fast ECO_IGNORED
+ECO_VARS      = ECO_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
+                RCX_RULES_slow RCX_RULES_fast VIA_RESISTANCE EXTRACTOR ECO_IGNORED
 
 .PHONY: $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS)) eco-except eco-checks eco-equiv
 
@@ -163,7 +163,7 @@ $(B)/$(1)/synth/$(DESIGN_NAME).v: $(B)/$(1)/synth/inputs.sha
 
 $(B)/$(1)/final/inputs.sha: $($(1)_START)/$(DESIGN_NAME).odb $(B)/$(1)/synth/$(DESIGN_NAME).v FORCE
 	$$(call hash, sha256sum $($(1)_START)/$(DESIGN_NAME).odb $($(1)_CHAINS) $(B)/$(1)/synth/$(DESIGN_NAME).v flow/eco.tcl flow/eco_patch.py $($(1)_START)/$(DESIGN_NAME).def $($(1)_START)/$(DESIGN_NAME).v \
-	  flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
+	  flow/eco_extract.tcl flow/rcx.tcl flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
 
 $(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_INPUT = $($(1)_START)/$(DESIGN_NAME).odb
 $(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_DIR = $(B)/$(1)/final

@@ -130,6 +130,14 @@ ROUTE_VARS = GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN 
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 FINISH_VARS = FILL_CELLS RCX_RULES_slow RCX_RULES_fast SLEW_MARGIN CAP_MARGIN GRT_HOLD_MARGIN ROUTE_SEED PNR_THREADS
 
+# FUNCTIONAL ECOS
+# The kit's via resistances in ohm per cut, from its Magic technology file,
+# for the ECO stage's extraction. The technology LEF has none.
+export VIA_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# Only the new cells can be sized, and the kept cells of a patched path are
+# frozen, so the new logic is repaired to a wider setup margin than the base.
+export ECO_SETUP_MARGIN = 0.25
+
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 export SC_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds

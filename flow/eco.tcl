@@ -120,7 +120,7 @@ proc repair_new {} {
     with_control_nets_live {
         repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     }
-    repair_timing -setup -skip_remap -setup_margin $::env(GRT_SETUP_MARGIN)
+    repair_timing -setup -skip_remap -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
     legalize_new
     foreach object $kept { $object setDoNotTouch 0 }
@@ -179,7 +179,7 @@ repair_new
 route_changed
 
 # REPAIR ON THE ROUTED WIRES
-source flow/extract.tcl
+source flow/eco_extract.tcl
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
@@ -242,7 +242,7 @@ proc new_drivers_over {bound} {
 set slew_limit [sdc_slew_limit]
 set slew_bound [expr {$slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 for {set round 1} {$round <= 3} {incr round} {
-    source flow/extract.tcl
+    source flow/eco_extract.tcl
     set changed {}
     foreach item [new_drivers_over $slew_bound] {
         lassign $item inst slew
@@ -257,7 +257,7 @@ for {set round 1} {$round <= 3} {incr round} {
     legalize_new
     route_changed
 }
-source flow/extract.tcl
+source flow/eco_extract.tcl
 set over [lmap item [new_drivers_over $slew_limit] { format "%s %.3f ns" [[lindex $item 0] getName] [lindex $item 1] }]
 if {[llength $over] > 0} { error "eco: new drivers above the slew limit of $slew_limit ns: [join $over {; }]" }
 
@@ -303,5 +303,5 @@ puts $checks "abutting pairs with NPC too close $npc_pairs"
 close $checks
 
 # TIMING
-source flow/extract.tcl
+source flow/eco_extract.tcl
 source flow/reports.tcl
