@@ -502,7 +502,7 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/rtl/shift_tes
 +  // E_max is settled from the end of the first pass, so the peak floor is too.
 +  logic        above_threshold;
 +  logic [26:0] peak_floor;
-+  logic        near_peak;
++  (* keep *)   logic near_peak;  // its own net, for the patch of the routed database
  
    assign above_threshold = 31'(window_energy) > threshold;
 +  assign peak_floor      = energy_max >> cfg_peak_range;

@@ -312,6 +312,8 @@ class Patch:
         self.chain_of = {}
         self.reused = 0
         self.rectified = 0
+        self.joined = 0
+        self.term_cache = {}
 
         # database nets by signature, for reuse where the function is varied enough
         self.by_signature = defaultdict(list)
@@ -372,23 +374,71 @@ class Patch:
         cone = self.copy_cost(new_net)
         candidates = {pins[p] for inst in cone for master, pins in [self.new.insts[inst]]
                       for p in self.cells[master].inputs + self.cells[master].outputs if p in pins}
+        terms = []
         for net in sorted(candidates):
             value = self.new_signatures.value(net)
             for inverted in (False, True):
                 term = MASK & ~value if inverted else value
+                terms.append((len(self.copy_cost(net)) + inverted, net, inverted, term))
                 if term & ones != ones or term & zeros:
                     continue
-                cost = len(self.copy_cost(net)) + 1 + inverted
+                cost = terms[-1][0] + 1
                 if best is None or cost < best[0]:
-                    best = (cost, net, inverted)
+                    best = (cost, net, inverted, None)
+
+        # A term of the new cone that is right only where a database net
+        # leaves it free, such as a register's hold arm, is joined with that
+        # net: OR where the net covers the ones that the term misses, AND
+        # where it clears the zeros that the term leaves. Database nets come
+        # at no cost, the nearest first.
+        covering = [(net, inverted, value) for net, inverted, value in self.database_terms(context)
+                    if value & zeros == 0]
+        clearing = [(net, inverted, value) for net, inverted, value in self.database_terms(context)
+                    if value & ones == ones]
+        for cost, net, inverted, term in sorted(terms, key=lambda t: t[0]):
+            if best is not None and cost + 2 >= best[0]:
+                break
+            if term & zeros == 0:
+                missed = ones & ~term
+                for other, other_inverted, value in covering:
+                    if value & missed == missed:
+                        best = (cost + 2 + other_inverted, net, inverted, ("or2", other, other_inverted))
+                        break
+            if term & ones == ones and (best is None or cost + 2 < best[0]):
+                left = zeros & term
+                for other, other_inverted, value in clearing:
+                    if value & left == 0:
+                        best = (cost + 2 + other_inverted, net, inverted, ("and2", other, other_inverted))
+                        break
         if best is None or best[0] >= whole:
             return self.realize(new_net, context)
-        _, net, inverted = best
+        _, net, inverted, joined = best
         term = self.realize(net, context)
         if inverted:
             term = self.add_gate("sky130_fd_sc_hd__inv_1", {"A": term}, "Y")
+        if joined is not None:
+            join_gate, other, other_inverted = joined
+            if other_inverted:
+                other = self.add_gate("sky130_fd_sc_hd__inv_1", {"A": other}, "Y")
+            term = self.add_gate(f"sky130_fd_sc_hd__{join_gate}_1", {"A": term, "B": other}, "X")
+            self.joined += 1
         self.rectified += 1
         return self.add_gate(gate, {"A": old_net, "B": term}, "X")
+
+    def database_terms(self, context):
+        """Database nets and their complements as (net, inverted, value), the nearest to the
+        context first, one net for each function."""
+        if context not in self.term_cache:
+            found = []
+            for value, nets in self.by_signature.items():
+                net = min(nets, key=lambda n: (self.distance(n, context), n))
+                driver = self.old.driver[net]
+                if driver[0] != "port" and self.old_signatures.kind(driver[0]) == "constant":
+                    continue
+                found.append((self.distance(net, context), net, False, value))
+                found.append((self.distance(net, context), net, True, MASK & ~value))
+            self.term_cache[context] = [(net, inverted, value) for _, net, inverted, value in sorted(found)]
+        return self.term_cache[context]
 
     def add_gate(self, master, inputs, output):
         name = f"{self.tag}_cell_{len(self.made_cells)}"
@@ -775,6 +825,7 @@ def main():
         report.write(f"cells copied {len(patch.made_cells) - len(added)}\n")
         report.write(f"nets taken from the database by signature {patch.reused}\n")
         report.write(f"register inputs kept and ORed or ANDed with a difference term {patch.rectified}\n")
+        report.write(f"difference terms joined with a database net {patch.joined}\n")
         report.write(f"cells removed {len(dead_cells)}\n")
         for old_name, pin, _ in changed:
             report.write(f"rewired {old_name}/{pin}\n")

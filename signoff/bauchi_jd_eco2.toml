@@ -38,15 +38,11 @@ except = [
     "_036214_",
     "_036215_",
     "_036216_",
-    "_066485_",
-    "_066486_",
-    "_066487_",
     "_066488_",
     "_066489_",
     "rebuffer14092",
     "rebuffer14516",
     "rebuffer14517",
-    "rebuffer8356",
     "u_csr.cfg_peak_range*",
 ]
 reason = "ECO 1 replaces the soft-bit quantizers and ECO 2 the active-shift decision, whose old gates lost every load, and ECO 2 adds the three PEAK_RANGE flops"
