@@ -14,20 +14,20 @@ bauchi_jd,synth_cells,47392
 bauchi_jd,timed_endpoints,74346
 bauchi_jd,wire_length_um,5.45661e+06
 bauchi_jd_eco1,bench_slot_latency_cycles,24308
-bauchi_jd_eco1,cell_area_um2,826325
+bauchi_jd_eco1,cell_area_um2,826299
 bauchi_jd_eco1,core_area_um2,6.23665e+06
 bauchi_jd_eco1,die_area_um2,6.37161e+06
-bauchi_jd_eco1,eco_cells_added_or_moved,88
+bauchi_jd_eco1,eco_cells_added_or_moved,87
 bauchi_jd_eco1,excepted_endpoints,6318
 bauchi_jd_eco1,exceptions,22
 bauchi_jd_eco1,hold_slack_ns,0.115347
 bauchi_jd_eco1,max_delays_ns,12.207
 bauchi_jd_eco1,period_ns,12.207
 bauchi_jd_eco1,power_mw,113.165
-bauchi_jd_eco1,setup_slack_ns,0.204381
+bauchi_jd_eco1,setup_slack_ns,0.214849
 bauchi_jd_eco1,synth_cells,46968
 bauchi_jd_eco1,timed_endpoints,74346
-bauchi_jd_eco1,wire_length_um,5.45968e+06
+bauchi_jd_eco1,wire_length_um,5.45959e+06
 bauchi_jd_eco2,bench_slot_latency_cycles,24308
 bauchi_jd_eco2,cell_area_um2,828019
 bauchi_jd_eco2,core_area_um2,6.23665e+06
