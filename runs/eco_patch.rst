@@ -143,3 +143,62 @@ a copy of ``flow/eco.tcl`` with no drive rounds, run on revision 1's patch,
 ended with::
 
     Error: eco_no_rounds.tcl, 262 eco: new drivers above the slew limit of 0.75 ns: eco1_cell_39 0.752 ns
+
+A smaller patch of ECO 2
+------------------------
+
+Revision 2 added 283 cells against revision 1 (371 against revision 0,
+of the 400 allowed), where the change is about 100 gates. The patch
+report and the routed netlist gave two causes:
+
+- The active decision of window 15 (``active_shifts[15]``) was copied
+  whole, 178 cells, because the new synthesis merges the compare against
+  E_max >> PEAK_RANGE into the threshold test, so no net of the new
+  netlist carried the new compare alone.
+- The read-back bits 8 to 10 were rectified with terms that read the SRAM
+  port registers across the die, and repair then inserted 102 buffers
+  (45 on placement estimates, 57 on the extracted wires), most of them on
+  those nets and around the copied cone.
+
+The second attempt keeps the base's logic where it can:
+
+- The RTL patch marks ``near_peak`` with ``(* keep *)``, so that synthesis
+  keeps the new compare as a net of its own.
+- A difference term may now be joined with one database net: ORed where
+  that net covers the ones that the term misses, or ANDed where it clears
+  the zeros that the term leaves, the nearest net of the right function
+  first. The read-back bits then take the old read mux and a term of two
+  gates on PEAK_RANGE and the read decode.
+- For ``active_shifts[15]`` the search found the new compare joined with
+  the register's hold arm (near_peak OR NOT enable, ANDed into the old
+  input), but the compare alone costs 150 of the whole cone's 153 cells,
+  so the whole cone is still copied. A 27-bit shift by 0 to 7 and a
+  27-bit compare, built for speed, come to about that size.
+
+========================================  ==========  ===========  ==========  ==========
+ECO 2 against revision 1                  copied      cells added  setup WNS   hold WNS
+========================================  ==========  ===========  ==========  ==========
+first attempt (signoff_5)                 178         283          +0.028 ns   +0.127 ns
+kept compare, old terms                   168         252          not kept    not kept
+kept compare, joined terms                165         198          +0.214 ns   +0.115 ns
+========================================  ==========  ===========  ==========  ==========
+
+The figures are the ECO stage's own. The last row also has the stage's
+extraction as sign-off extracts and its setup margin of 0.25 ns (run
+record "ECO stage timing against sign-off"), which revision 1 takes too,
+with 87 cells added. Repair inserted 29 buffers in place of 102, the
+drive rounds resized two new cells and antenna repair placed one diode.
+Revision 2 now removes two cells of revision 1 where it removed six. The
+whole sign-off run of the new revision 2 (``signoff run
+signoff/bauchi_jd_eco2.toml --record``, 2026-12-22, 36 minutes) gave
+SIGNOFF PASS (30 passed) with +0.215 ns of setup slack (func, ss),
++0.115 ns of hold (ff) and 284 cells added or moved against revision 0,
+where the first attempt had 371. The smaller patch is kept. Both revisions' routed netlists were proved
+equivalent to their patched RTL (``make eco-equiv``, scan_en held at 0).
+
+The router also moved the wires of a few tree nets that pass the new
+cells, with their pins unchanged: against the revision before, 2 leaf
+nets of clk_core in revision 1, and 13 nets in revision 2 (7 of the
+shift test's gated clock tree, 5 of the scan enable tree and 1 clk_core
+leaf). The trees' cells, their connections and places stay, and
+sign-off times the moved wires.

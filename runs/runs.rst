@@ -200,3 +200,43 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - not run
      - not changed
      - not changed
+   * - eco_aligned (eco_timing.rst)
+     - 2026-12-22
+     - revision 1 patched again, stage extraction as sign-off's, base setup margin
+     - +0.054 / 0 (flow's report)
+     - +4.169 / 0 (flow's report)
+     - +0.115 (fast, flow's report)
+     - not run
+     - 0 (router)
+     - 86 cells added
+     - 51.0%
+   * - eco_margin (eco_timing.rst, eco_patch.rst)
+     - 2026-12-22
+     - revisions 1 and 2 with a 0.25 ns setup margin for new logic, smaller ECO 2 patch
+     - +0.214 / 0 (flow's report, both revisions)
+     - +4.169 / 0 (flow's report)
+     - +0.115 (fast, flow's report)
+     - not run
+     - 0 (router)
+     - 87 and 198 cells added
+     - 51.0%
+   * - signoff_eco1_2 (eco_timing.rst)
+     - 2026-12-22
+     - whole sign-off run of revision 1 from eco_margin: SIGNOFF PASS
+     - +0.215 / 0 (func, ss)
+     - +4.160 (sign-off's report)
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826 (placed cells)
+     - not reported
+   * - signoff_eco2_2 (eco_patch.rst)
+     - 2026-12-22
+     - whole sign-off run of revision 2 from eco_margin: SIGNOFF PASS, 284 cells added or moved
+     - +0.215 / 0 (func, ss)
+     - +4.160 (sign-off's report)
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.828 (placed cells)
+     - not reported

@@ -29,17 +29,17 @@ bauchi_jd_eco1,synth_cells,46968
 bauchi_jd_eco1,timed_endpoints,74346
 bauchi_jd_eco1,wire_length_um,5.45959e+06
 bauchi_jd_eco2,bench_slot_latency_cycles,24308
-bauchi_jd_eco2,cell_area_um2,828019
+bauchi_jd_eco2,cell_area_um2,827591
 bauchi_jd_eco2,core_area_um2,6.23665e+06
 bauchi_jd_eco2,die_area_um2,6.37161e+06
-bauchi_jd_eco2,eco_cells_added_or_moved,371
+bauchi_jd_eco2,eco_cells_added_or_moved,284
 bauchi_jd_eco2,excepted_endpoints,6336
 bauchi_jd_eco2,exceptions,22
 bauchi_jd_eco2,hold_slack_ns,0.115347
 bauchi_jd_eco2,max_delays_ns,12.207
 bauchi_jd_eco2,period_ns,12.207
-bauchi_jd_eco2,power_mw,113.203
-bauchi_jd_eco2,setup_slack_ns,0.204379
-bauchi_jd_eco2,synth_cells,47559
+bauchi_jd_eco2,power_mw,113.186
+bauchi_jd_eco2,setup_slack_ns,0.214847
+bauchi_jd_eco2,synth_cells,47558
 bauchi_jd_eco2,timed_endpoints,74364
-bauchi_jd_eco2,wire_length_um,5.487e+06
+bauchi_jd_eco2,wire_length_um,5.4712e+06
