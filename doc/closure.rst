@@ -7,8 +7,9 @@ three lanes and eight 512x32 SRAMs in two rows of a 4:1 strip
 81.92 MHz and clk_fabric at 52 MHz. It closed in the run signoff_5, a
 ``make signoff`` from a clean checkout that gave SIGNOFF PASS for
 revision 0 and both revisions. Revision 0 has +0.674 ns of setup slack
-(func, ss) and +0.115 ns of hold (ff), and revisions 1 and 2 have
-+0.204 ns of setup and +0.115 ns of hold. Paths through the SRAMs rest
+(func, ss) and +0.115 ns of hold (ff). Revisions 1 and 2 were patched
+again since and have +0.215 ns of setup and +0.115 ns of hold (runs
+signoff_eco1_2 and signoff_eco2_2). Paths through the SRAMs rest
 on the macro's typical-only view, so their slack is an estimate. The
 reports and variants behind each fix are in the run records in
 ``runs/``. The before and after figures of a row can come from different
@@ -121,3 +122,24 @@ sign-off run"). The finish stage now checks every abutting pair and pads
 the right-hand cell of a failing pair by one site. It found exactly those
 three pairs among 527,129, and the deck then found no marker (run record
 "Third whole sign-off run", section Cause and fix).
+
+Revisions and hand-off
+----------------------
+
+- SRAM read margin. Every read path rests on the macro's typical view
+  with a 10% late derate. On the routed base at ss the read paths meet
+  setup up to a clock to dout time of 5.0 ns after the falling edge
+  (derate 10.5), against the family's 100 C figures of 5.9 to 7.8 ns. No
+  design change was made, and the figure stands in the integration notes
+  (run record "SRAM read margin at the slow corner").
+- ECO stage timing. The stage read revision 1's worst path at +0.028 ns
+  where sign-off read +0.204 ns, because the router's extractor gave the
+  clock nets other capacitances. The stage now extracts as sign-off does,
+  and its figure equals sign-off's. The new logic is repaired to 0.25 ns
+  of setup margin, since the kept cells of its paths are frozen (run
+  record "ECO stage timing against sign-off").
+- ECO 2's patch. Revision 2 added 283 cells, most of them a copied cone
+  and 102 repair buffers on read-back terms that reached SRAM port
+  registers. Difference terms joined with one database net, and the new
+  compare kept as its own net, bring it to 198 (run record "ECO patch
+  runs", section A smaller patch of ECO 2).

@@ -268,3 +268,66 @@ notes were corrected.
        at the typical corner for the block alone.
      - sign-off ir check
 
+
+Review of the closure and the revisions
+---------------------------------------
+
+After revision 0 and both revisions passed sign-off, the hand-off was
+read as a chip integrator reads it. Four items needed a run or a
+measurement. A fifth showed up while they were done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Every SRAM read path rests on the macro's typical view with a 10%
+       derate. The family's only 100 C view reads 5.9 to 7.8 ns after
+       the falling edge, and nothing said how slow the macro may be
+       before a read path fails.
+     - serious
+     - No design change. The read paths meet setup at ss up to 5.0 ns
+       after the falling edge (derate 10.5), which the specification's
+       risks, the integration notes and the README now give.
+       ``make sram-margin`` repeats the search.
+     - sram_margin
+   * - C2
+     - Revision 2 added 283 cells for about 100 gates, so 371 of the 400
+       allowed were used and a late fix on it would not fit.
+     - moderate
+     - Difference terms joined with one database net, and the new
+       compare kept as a net of its own: 198 cells added, 284
+       against revision 0.
+     - eco_patch, release_1
+   * - C3
+     - The ECO stage read revision 1's worst path at +0.028 ns and
+       sign-off at +0.204 ns, and repair is steered by the stage's
+       figure. With the figures aligned, repair stopped at +0.05 ns.
+     - moderate
+     - The stage extracts with the open extractor and the kit's via
+       resistances, as sign-off does, and repairs new logic to 0.25 ns.
+       Stage and sign-off now agree (+0.214 and +0.215 ns, revision 1).
+     - eco_timing, release_1
+   * - C4
+     - ECO 1 is held while ECO 2 may ship alone, and revision 2 carries
+       both. Nothing showed that ECO 2 applies and works on revision 0.
+     - moderate
+     - ``make eco2-alone-bench`` in CI applies it to revision 0's
+       sources and runs the model tests (54) and the testbench (12
+       runs). The notes say what is built in that case.
+     - CI
+   * - C5
+     - The router moves the wires of tree nets next to a patch's new
+       cells, with their pins unchanged (13 nets in revision 2), although
+       the clock tree is frozen.
+     - minor
+     - None. The trees' cells, connections and places are kept, as the
+       frozen check holds, and sign-off times the moved wires. Holding
+       them would need the changed nets routed in a session of their own
+       with every other net held as special wiring.
+     - eco_patch

@@ -60,6 +60,15 @@ patch is found by function instead:
   the routed netlist already carries, found by equal signature (only for
   signatures with at least 16 ones and 16 zeros, so that rare and
   constant functions are always copied).
+- Where a register input's new function only adds ones to the old one, or
+  only removes some, the old net is kept and ORed or ANDed with a
+  difference term, if that is cheaper than the whole cone. The term is a
+  net of the new cone, or such a net joined with one net of the routed
+  netlist that covers what the term misses (for example a register's hold
+  arm). ECO 2's read-back bits take a term of two gates this way.
+- Synthesis may merge a new compare into old logic. The RTL patch of
+  ECO 2 marks the new compare ``(* keep *)`` so that it stays a net of its
+  own that the search can find.
 - A register of the new netlist that the routed one lacks is added as its
   scan twin.
 - Cells whose every load is gone are removed, with the antenna diodes of
@@ -90,9 +99,14 @@ then locked, so that legalization moves only new cells, and a new cell
 whose NPC layer would come too close to a neighbour's is padded.
 
 Repair may change only new cells and the nets that the patch touched.
-Slew and load are repaired with the margins of revision 0's flow, and
-setup and hold with its route-stage margins, first on placement estimates
-and again on the extracted wires. After each repair only the nets whose
+Slew and load are repaired with the margins of revision 0's flow, hold
+with its route-stage margin, and setup with a margin of 0.25 ns
+(ECO_SETUP_MARGIN), first on placement estimates and again on the
+extracted wires. The kept cells on a patched path are frozen, so the new
+cells take the wider margin. The stage extracts its wires as sign-off
+does, with the open extractor and the kit's via resistances
+(``flow/eco_extract.tcl``), because the router's own extractor read the
+worst path 0.18 ns below sign-off. After each repair only the nets whose
 pins changed since they were last routed lose their wires and are routed
 again, so a net that the repair left alone keeps the wire that it was
 judged on. A new driver whose net is then still above the SDC's slew
@@ -101,7 +115,15 @@ at most three rounds of routing and extraction.
 
 Antenna repair, fill and the database checks of revision 0 follow. The
 stage stops with an error if any cell of the start has moved or changed
-size, or if a new driver is above the slew limit.
+size, if a new driver is above the slew limit, or if an extraction leaves
+a driver without wires.
+
+The detailed router may still move the wires of nets next to the new
+cells, tree nets among them, although their pins stay as they were
+(revision 2 moved 13 such nets of the scan enable tree, the shift test's
+gated clock and one clk_core leaf). The trees' cells, connections and
+places are kept, which is what the ``[frozen]`` check holds, and sign-off
+times the moved wires.
 
 Sign-off of a revision
 ----------------------

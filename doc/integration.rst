@@ -94,39 +94,36 @@ Clock insertion delay
 ---------------------
 
 The chip balances its trees against the delay from each clock pin to the
-block's flops. The figures below (ns) come from the run
-``make clock-report`` on the routed database of revision 0 with the
-finish stage's extraction (max RC at ss, min RC at ff), in functional
-mode. A flop's delay is taken midway between its early and late arrival
-under the 5% derate, and skew is the latest flop less the earliest. The
-clock report has no typical corner. The last column is the sign-off
-command's mean from its report on the same layout, whose clk_core
-figures signoff_4 records.
+block's flops. The figures below (ns) come from ``make clock-report`` on
+each revision's routed database with the parasitics that the sign-off
+command extracted from it (max RC at ss, min RC at ff), in functional
+mode, and its means and skews equal the sign-off command's own figures. A
+flop's delay is taken midway between its early and late arrival under the
+5% derate, and skew is the latest flop less the earliest. The report has
+no typical corner, where the sign-off command gives a mean of 2.435 ns
+for clk_core and 0.637 ns for clk_fabric.
 
-==========  ======  ======  =====  =====  =====  =====  ==============  =============
-clock       corner  flops   min    mean   max    skew   SRAM clk pins   sign-off mean
-==========  ======  ======  =====  =====  =====  =====  ==============  =============
-clk_core    ss      13,535  3.806  4.131  4.353  0.547  3.816 to 4.169  4.269
-clk_core    tt                                                          2.435
-clk_core    ff      13,535  1.452  1.561  1.605  0.153  1.462 to 1.573  1.653
-clk_fabric  ss      119     1.013  1.026  1.045  0.032                  1.085
-clk_fabric  tt                                                          0.637
-clk_fabric  ff      119     0.398  0.405  0.414  0.016                  0.437
-==========  ======  ======  =====  =====  =====  =====  ==============  =============
+==========  ======  ======  =====  =====  =====  =====  ==============
+clock       corner  flops   min    mean   max    skew   SRAM clk pins
+==========  ======  ======  =====  =====  =====  =====  ==============
+clk_core    ss      13,535  3.884  4.269  4.532  0.649  3.894 to 4.361
+clk_core    ff      13,535  1.514  1.654  1.722  0.208  1.526 to 1.690
+clk_fabric  ss      119     1.069  1.085  1.110  0.041
+clk_fabric  ff      119     0.428  0.437  0.447  0.020
+==========  ======  ======  =====  =====  =====  =====  ==============
 
-- The same run on revision 1 gives the same figures to the picosecond.
-  Revision 2 joins its three PEAK_RANGE flops to two clk_core leaves, and
-  the router rebuilt the wires of those leaves and of some tree nets
-  beside its new wires, while the tree's cells stayed in place. Its
-  clk_core mean becomes 4.134 and 1.562 ns, its latest flop 4.372 and
-  1.628 ns and its skew 0.567 and 0.175 ns (ss and ff). clk_fabric moves
-  by 1 ps at most.
-- The sign-off command extracts its own parasitics from the DEF and
-  computes its own arrivals. Its means lie 0.03 to 0.14 ns (3 to 8%)
-  above the clock report's, and its clk_core skew of 0.649 ns, taken
-  between the gated and the free branches, exceeds the report's by
-  0.10 ns. For revision 2 it gives 4.273, 2.437 and 1.654 ns and 0.673 ns
-  of skew (signoff_eco2).
+- Revision 1 gives the same figures to the picosecond. Revision 2 joins
+  its three PEAK_RANGE flops to a clk_core leaf, and the router moved the
+  wires of a few tree nets beside its new wires, while the trees' cells
+  stayed in place. Its clk_core mean becomes 4.270 and 1.654 ns, its
+  latest flop 4.546 and 1.728 ns and its skew 0.662 and 0.214 ns (ss and
+  ff). clk_fabric does not move.
+- The skew is set by the gated branches of clk_core against the free
+  ones, and the port registers lie within 0.195 ns of the mean.
+- The finish stage's own extraction of revision 0 gives means 3 to 6%
+  lower (4.131 and 1.561 ns for clk_core), because the router's extractor
+  gives the clock nets less capacitance than the sign-off command's. The
+  figures above are the ones to balance against.
 
 Pin sides
 ---------
@@ -198,6 +195,32 @@ rests on the macro, in these notes, in the hand-off timing views and in
 the run records, is an estimate. Inside the block the macro sets the read
 paths, which have half a clk_core period from the falling edge to the
 capture flops. No port timing of the block depends on the macro.
+
+When a slow view of the macro arrives, its clock to dout time at ss
+decides whether the block still meets timing:
+
+- The read paths of revision 0 meet setup at ss while clock to dout,
+  counted from the falling edge of clk0 and clk1 at the worst pin's
+  18 fF, is at most 5.0 ns (11.1 ns from the rising edge). The typical
+  view gives 0.43 to 0.52 ns (run sram_margin).
+- The family's only 100 C view, of the 32x256 macro at 1.8 V, gives 5.9
+  to 7.8 ns from the falling edge, which would fail every read path by 1
+  to 2 ns.
+- ``make sram-margin`` repeats the search on the delivered database. It
+  raises the macros' late derate until the first read path fails.
+
+Revision order
+--------------
+
+Revision 2 carries ECO 1, which is held until the decoder team approves
+its scaling. If ECO 2 goes into the next stepping without it, that
+stepping takes revision 0's sources with ``eco/eco2.patch`` alone. The
+patch applies to them, and ``make eco2-alone-bench`` (run by
+``make ci``) shows that the patched model's tests and the testbench pass
+there. No layout of that combination exists. The ECO flow would make one
+from revision 0's routed database with its own sign-off configuration and
+``[frozen]`` exceptions (Functional changes after the freeze, section
+Revision order).
 
 Scan
 ----

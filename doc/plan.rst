@@ -522,6 +522,14 @@ Risks
 - The SRAM has only a typical 25 C timing view. Its read time at the
   slow corner is the typical one plus the sign-off derate. Every timing
   figure that rests on it is an estimate.
+- Revision 0's read paths meet setup at ss while the macro's clock to
+  dout time stays at or below 5.0 ns after the falling edge of clk_core
+  (11.1 ns after the rising edge), against 0.43 to 0.52 ns in the typical
+  view (run sram_margin, ``make sram-margin``). The family's only 100 C
+  view, of the 32x256 macro at 1.8 V, reads 5.9 to 7.8 ns after the
+  falling edge. A slow view of this macro like it would fail every read
+  path by 1 to 2 ns, and the read data would then have to be captured a
+  cycle later.
 - The lane accumulator's read, add and write close in one cycle.
 - Macro read data arrives after the falling edge, so the read, its wire
   and the capture share half a period. The capture flops sit at the

@@ -54,9 +54,11 @@ Sign-off's setup report lists no read path, but its sta.tsv (func,
 ss_100C_1v60) gives +4.520 ns for the same path, 0.044 ns above our run.
 The script on sign-off's own SPEF (SRAM_MARGIN_SPEF) gives +4.520 ns and
 matches sign-off's ten worst read paths to 0.001 ns, so the gap lies in the
-parasitics. Sign-off extracts again with its own via resistances, and its
-wires delay the launching clock by 0.19 ns and the capturing one by
-0.23 ns. The margin moves by 0.05 ns of read time.
+parasitics. Sign-off extracts with the open extractor, which gives the
+clock nets other capacitances than the router's (run record "ECO stage
+timing against sign-off"), and its wires delay the launching clock by
+0.19 ns and the capturing one by 0.23 ns. The margin moves by 0.05 ns of
+read time.
 
 The script stopped with exit code 1 on a missing SPEF, on a SPEF with
 another divider and on one that annotated a single net. Hold, the fast
