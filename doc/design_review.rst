@@ -122,8 +122,10 @@ First review
        those pins. The constraints set a max transition there and the
        sign-off configuration lists the pins with the reason.
      - sign-off electrical at the first full pass. Result (runs
-       signoff_2 and signoff_4): electrical passed, with the 176 listed SRAM pins held
-       to the constraints' 0.75 ns.
+       signoff_2 and signoff_4): electrical passed, with the SRAM pins
+       that the sign-off configuration lists by name (address and write
+       mask of both ports, 22 pins a macro, 176 in all) held to the
+       constraints' 0.75 ns.
    * - R12
      - The SRAM has only a typical 25 C view. The one 100 C view of this
        macro family reads 5.9 to 7.8 ns after the falling edge, which no

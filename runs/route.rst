@@ -77,9 +77,12 @@ shift, tt      +6.800             +0.181
 shift, ff      +8.820             +0.115
 =============  =================  ================
 
-It gave 4.27 ns of clock latency, 0.649 ns of clock skew (the gated
-branches against the free ones), 0.194 ns of port skew and 103.5 ps of
-clock-pin slew at the typical corner. The flow read setup 0.24 ns more
+It gave 4.27 ns of clock latency and 0.649 ns of clock skew (the gated
+branches against the free ones; both equal the clock report's slow-corner
+mean and skew of clk_core on the sign-off extraction, integration notes,
+section "Clock insertion delay"), 0.194 ns of port skew, and 103.5 ps of
+clock-pin slew at the typical corner, the corner at which the command
+judges that slew. The flow read setup 0.24 ns more
 pessimistic than sign-off and hold within 0.011 ns.
 
 No failing endpoint in any scene in any of these runs, so TNS is 0. All
