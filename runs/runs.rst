@@ -240,3 +240,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.828 (placed cells)
      - not reported
+   * - release_1 (release_1.rst)
+     - 2026-12-22
+     - release 1.0: make signoff from a clean checkout of 9f3f247 without --record: SIGNOFF PASS for all three, record check passes, own checks pass
+     - +0.674 (rev. 0), +0.215 (rev. 1 and 2)
+     - +4.160 (sign-off's report, all three)
+     - +0.115 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826, 0.826, 0.828 (placed cells)
+     - 46.05% starting (floorplan check)
