@@ -117,8 +117,9 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/inputs.sha
 # FUNCTIONAL ECOS
 # A revision is the frozen tree with its patches from eco/ applied in order to
 # a copy, synthesized afresh, and laid out as a patch of the routed database
-# of the revision before it. The base database and its scripts stay as they are.
-ECO_REVISIONS = eco1 eco2
+# of the revision before it. Revision 3 is laid out in metal only, on the
+# spare cells of revision 0. The base database and its scripts stay as they are.
+ECO_REVISIONS = eco1 eco2 eco3
 ECO_SOURCES   = rtl tb model tests doc design.json
 ECO_IGNORED   = scan_out.*
 eco1_PATCHES  = eco/eco1.patch
@@ -127,6 +128,14 @@ eco1_CHAINS   = $(B)/gplace/scan_chains.txt
 eco2_PATCHES  = eco/eco1.patch eco/eco2.patch
 eco2_START    = $(B)/eco1/final
 eco2_CHAINS   = $(B)/eco1/final/scan_chains.txt
+eco3_PATCHES  = eco/eco3.patch
+eco3_START    = $(B)/final
+eco3_CHAINS   = $(B)/gplace/scan_chains.txt
+eco3_LOGIC    = eco/eco3_spares.v
+eco3_UNIT     = u_csr
+# Held met1 wires on both sides of its input pins leave one track, which
+# cannot take two nets.
+eco3_AVOID    = spare_2_4
 ECO_VARS      = ECO_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
                 RCX_RULES_slow RCX_RULES_fast VIA_RESISTANCE EXTRACTOR ECO_IGNORED
 
@@ -147,8 +156,8 @@ $(B)/$(1)/src/design.json: $(B)/$(1)/src.sha
 	python3 flow/eco_design.py $(B)/$(1)/src $(B)/$(1)/design.json
 endef
 
-# revision NAME: its sources, synthesis, layout patch and GDS
-define revision
+# revision_synth NAME: its sources and synthesis
+define revision_synth
 $(call revision_sources,$(1))
 
 $(B)/$(1)/synth/inputs.sha: $(B)/$(1)/src/design.json $(SRAM_LIB) FORCE
@@ -160,7 +169,10 @@ $(B)/$(1)/synth/$(DESIGN_NAME).v: $(B)/$(1)/synth/inputs.sha
 	export VERILOG_FILES="$$$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(B)/$(1)/src)"; \
 	$(call synth_run,$(B)/$(1)/synth)
 	@grep -h "^cells\|^area\|^registers" $(B)/$(1)/synth/synth_results.txt
+endef
 
+# revision_patch NAME: its layout as a patch of the routed database before it
+define revision_patch
 $(B)/$(1)/final/inputs.sha: $($(1)_START)/$(DESIGN_NAME).odb $(B)/$(1)/synth/$(DESIGN_NAME).v FORCE
 	$$(call hash, sha256sum $($(1)_START)/$(DESIGN_NAME).odb $($(1)_CHAINS) $(B)/$(1)/synth/$(DESIGN_NAME).v flow/eco.tcl flow/eco_patch.py $($(1)_START)/$(DESIGN_NAME).def $($(1)_START)/$(DESIGN_NAME).v \
 	  flow/eco_extract.tcl flow/rcx.tcl flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
@@ -175,7 +187,10 @@ $(B)/$(1)/final/$(DESIGN_NAME).odb: $(B)/$(1)/final/inputs.sha
 	@head -6 $(B)/$(1)/final/patch.txt
 	$$(call pnr_run,flow/eco.tcl,$(B)/$(1)/final/eco.log)
 	@cat $(B)/$(1)/final/checks.txt
+endef
 
+# revision_outputs NAME: its GDS and hand-off views
+define revision_outputs
 $(B)/$(1)/final/gds.sha: $(B)/$(1)/final/$(DESIGN_NAME).odb FORCE
 	$$(call hash, sha256sum $(B)/$(1)/final/$(DESIGN_NAME).def flow/gds.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
 
@@ -204,7 +219,43 @@ $(1)-gds: $(B)/$(1)/final/$(DESIGN_NAME).gds
 $(1)-views: $(B)/$(1)/views/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(1)/views/$(DESIGN_NAME)_$(corner).lib)
 endef
 
-$(foreach name,$(ECO_REVISIONS),$(eval $(call revision,$(name))))
+PATCHED_REVISIONS = eco1 eco2
+$(foreach name,$(ECO_REVISIONS),$(eval $(call revision_synth,$(name))))
+$(foreach name,$(PATCHED_REVISIONS),$(eval $(call revision_patch,$(name))))
+$(foreach name,$(ECO_REVISIONS),$(eval $(call revision_outputs,$(name))))
+
+# Revision 3: the change's gates bound to free spares of one group in revision
+# 0's routed database. The changed nets are routed in a scratch session that
+# holds every other wire, and their wiring is spliced into the patched DEF.
+# Its synthesis is the reference of the equivalence proof.
+SPARE_VARS = ROUTE_SEED PNR_THREADS RCX_RULES_slow RCX_RULES_fast VIA_RESISTANCE EXTRACTOR SPARE_ROUTING_LAYERS \
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SPARE_DIR  = $(B)/eco3/final
+
+$(SPARE_DIR)/inputs.sha: $(eco3_START)/$(DESIGN_NAME).odb FORCE
+	$(call hash, sha256sum $(eco3_START)/$(DESIGN_NAME).odb $(eco3_START)/$(DESIGN_NAME).def $(eco3_START)/$(DESIGN_NAME).v \
+	  $(B)/gplace/spares.txt $(eco3_CHAINS) $(eco3_LOGIC) flow/spare_eco.py flow/spare_eco.tcl flow/spare_hold.py flow/spare_route.tcl \
+	  flow/spare_load.tcl flow/spare_checks.tcl flow/eco_patch.py flow/eco_extract.tcl flow/rcx.tcl $(FLOW_LIB) $(AFTER_TREE) \
+	  $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(SC_LEF); $(call settings,$(SPARE_VARS) eco3_UNIT eco3_AVOID))
+
+$(SPARE_DIR)/$(DESIGN_NAME).odb: export STAGE_DIR = $(SPARE_DIR)
+$(SPARE_DIR)/$(DESIGN_NAME).odb: $(SPARE_DIR)/inputs.sha
+	python3 flow/spare_eco.py --logic $(eco3_LOGIC) --netlist $(eco3_START)/$(DESIGN_NAME).v --def $(eco3_START)/$(DESIGN_NAME).def \
+	  --liberty $(SLOW_LIB) $(SRAM_LIB) --spare-record $(B)/gplace/spares.txt --unit $(eco3_UNIT) --avoid $(eco3_AVOID) --prefix eco3_ \
+	  --out $(SPARE_DIR)/patch.tcl --report $(SPARE_DIR)/spare_map.txt
+	@head -2 $(SPARE_DIR)/spare_map.txt
+	cp $(eco3_CHAINS) $(SPARE_DIR)/scan_chains.txt
+	STAGE_INPUT=$(eco3_START)/$(DESIGN_NAME).odb $(call pnr_run,flow/spare_eco.tcl,$(SPARE_DIR)/spare_eco.log)
+	python3 flow/spare_hold.py hold --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
+	  --tech-lef $(TECH_LEF) --out $(SPARE_DIR)/held.def
+	$(call pnr_run,flow/spare_route.tcl,$(SPARE_DIR)/spare_route.log)
+	python3 flow/spare_hold.py splice --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
+	  --routed $(SPARE_DIR)/routed.def --out $(SPARE_DIR)/spliced.def
+	$(call pnr_run,flow/spare_load.tcl,$(SPARE_DIR)/spare_load.log)
+	STAGE_INPUT=$(SPARE_DIR)/spliced.odb $(call pnr_run,flow/spare_checks.tcl,$(SPARE_DIR)/spare_checks.log)
+	@cat $(SPARE_DIR)/checks.txt $(SPARE_DIR)/new_paths.txt
+
+eco3: $(B)/eco3/synth/$(DESIGN_NAME).v
 
 # Proof of a revision's routed netlist against its patched RTL. It has no
 # prerequisite, since the RTL list below would pass on to the base stages.
@@ -219,7 +270,7 @@ eco1_CHANGES = eco1
 eco2_CHANGES = eco1 eco2
 
 eco-except:
-	@$(foreach revision,$(ECO_REVISIONS),echo "$(revision): except = [$$(for change in $($(revision)_CHANGES); do \
+	@$(foreach revision,$(PATCHED_REVISIONS),echo "$(revision): except = [$$(for change in $($(revision)_CHANGES); do \
 	  sed -n 's/^removed \([^ ]*\)$$/"\1"/p; s/^added \([^[]*\)\[.*/"\1*"/p' $(B)/$$change/final/patch.txt; done \
 	  | sort -u | paste -sd, | sed 's/,/, /g')]";)
 
@@ -234,7 +285,7 @@ SIGNOFF_CONFIGS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
 # The sign-off command runs on revision 0 and the revisions one after another.
 # Two at once on this 47 GB machine lost the routing rules check of one of
 # them to the memory limit.
-signoff: gds views check-floorplan $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS))
+signoff: gds views check-floorplan $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVISIONS)) $(addsuffix -views,$(ECO_REVISIONS))
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
@@ -403,13 +454,13 @@ clock-report:
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
-.PHONY: ci model-test eco-bench eco2-alone-bench
+.PHONY: ci model-test eco-bench eco2-alone-bench eco3-bench
 model-test:
 	python3 -m pytest -q model
 
 # Each revision's patches apply, its model tests pass and its testbench passes.
-eco-bench: $(foreach revision,$(ECO_REVISIONS),$(B)/$(revision)/src/design.json)
-	@for revision in $(ECO_REVISIONS); do \
+eco-bench: $(foreach revision,$(PATCHED_REVISIONS),$(B)/$(revision)/src/design.json)
+	@for revision in $(PATCHED_REVISIONS); do \
 	  $(SIGNOFF) run signoff/$(DESIGN_NAME)_$$revision.toml --only lock,design,bench --out $(B)/$$revision/function || exit 1; \
 	done
 
@@ -421,9 +472,13 @@ $(eval $(call revision_sources,eco2_alone))
 eco2-alone-bench: $(B)/eco2_alone/src/design.json
 	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco2_alone.toml --only lock,design,bench --out $(B)/eco2_alone/function
 
+eco3-bench: $(B)/eco3/src/design.json
+	$(SIGNOFF) run signoff/$(DESIGN_NAME)_eco3.toml --only lock,design,bench --out $(B)/eco3/function
+
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-bench
 	$(MAKE) eco2-alone-bench
+	$(MAKE) eco3-bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad

@@ -137,6 +137,10 @@ export VIA_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 # Only the new cells can be sized, and the kept cells of a patched path are
 # frozen, so the new logic is repaired to a wider setup margin than the base.
 export ECO_SETUP_MARGIN = 0.25
+# Layers of a change in metal only, empty for every routing layer. Kept to
+# met1 to met3 (so that via3 and met4 kept their masks), revision 3 walled in
+# two pins and broke an antenna rule, so it takes met4 as well.
+export SPARE_ROUTING_LAYERS =
 
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt

@@ -1,0 +1,87 @@
+source flow/setup.tcl
+source flow/save.tcl
+source flow/modes.tcl
+set reports $::env(STAGE_DIR)
+set spare_used [split [string trim [read [open $reports/spares_used.txt]]] \n]
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "spare eco: no instance $name" }
+    return $inst
+}
+
+# CELLS AGAINST THE START
+set before {}
+set start [open $reports/start_cells.txt]
+while {[gets $start line] >= 0} {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+}
+close $start
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { error "spare eco: cell $name was added" }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $before $name] ne $now} { lappend moved $name }
+}
+if {[llength $moved] > 0 || [llength [$block getInsts]] != [dict size $before]} {
+    error "spare eco: cells of the start moved, changed or went: [join $moved {, }]"
+}
+check_placement -verbose
+
+# FINAL VIEWS
+save_stage {def verilog}
+
+# FINAL CHECKS
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+drt::check_drc -output_file $reports/drc.rpt
+set markers 0
+set report [open $reports/drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type*" $line]} { incr markers }
+}
+close $report
+foreach net {vccd1 vssd1} {
+    check_power_grid -net $net -error_file $reports/grid_$net.rpt
+}
+set checks [open $reports/checks.txt w]
+puts $checks "cells added 0"
+puts $checks "antenna violations $antennas"
+puts $checks "routing rule markers $markers"
+close $checks
+if {$antennas > 0 || $markers > 0} {
+    error "spare eco: $markers routing rule markers and $antennas antenna violations; the stage adds no diode"
+}
+
+# TIMING
+source flow/eco_extract.tcl
+source flow/reports.tcl
+
+# PATHS THROUGH THE SPARES
+# The worst setup path at the slow corner and hold path at the fast corner
+# through each used spare's output. A spare fed only from the held request
+# fields has no hold path, since the SDC leaves their hold untimed.
+set record [open $reports/new_paths.txt w]
+foreach name $spare_used {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        foreach {check scene} {max slow min fast} {
+            set path [lindex [find_timing_paths -path_delay $check -scenes $scene -through $pin -sort_by_slack] 0]
+            if {$path eq "" && $check eq "min"} {
+                puts $record [format "%-5s %-4s %-12s no timed path" hold $scene $name]
+                continue
+            }
+            if {$path eq ""} { error "spare eco: no setup path through $name" }
+            puts $record [format "%-5s %-4s %-12s slack %7.3f ns  from %s  to %s" \
+                [expr {$check eq "max" ? "setup" : "hold"}] $scene $name [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+close $record
+foreach {check scene} {max slow min fast} {
+    report_checks -path_delay $check -scenes $scene -through [get_pins [lmap name $spare_used { string cat $name/* }]] \
+        -group_path_count 3 -fields {slew cap fanout} > $reports/new_paths_$scene.txt
+}
+puts [read [open $reports/new_paths.txt]]

@@ -1,0 +1,71 @@
+source flow/setup.tcl
+source flow/save.tcl
+source flow/modes.tcl
+set reports $::env(STAGE_DIR)
+set db [ord::get_db]
+
+set start [open $reports/start_cells.txt w]
+foreach inst [$block getInsts] {
+    puts $start [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $start
+
+# REWIRING OF THE SPARES
+# The patch names the spares that take the change, the pins that leave their
+# nets (the spares' tied inputs and the register inputs that move), and the
+# new connections. No cell is added, removed or moved.
+source $reports/patch.tcl
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched [$net getName] 1 }
+}
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "spare eco: no instance $name" }
+    return $inst
+}
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "spare eco: no net $name" }
+    return $net
+}
+
+# Spares are kept from repair, which also refuses them a new net.
+foreach name $spare_release { [find_inst $name] setDoNotTouch 0 }
+foreach item $spare_disconnect {
+    lassign $item name pin
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "spare eco: no pin $pin on $name" }
+    touch [$iterm getNet]
+    $iterm disconnect
+}
+foreach name $spare_nets {
+    if {[$block findNet $name] ne "NULL"} { error "spare eco: net $name exists already" }
+    odb::dbNet_create $block $name
+}
+foreach item $spare_connect {
+    lassign $item name pin net_name
+    set iterm [[find_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "spare eco: no pin $pin on $name" }
+    set net [find_net $net_name]
+    $iterm connect $net
+    touch $net
+}
+foreach name $spare_release { [find_inst $name] setDoNotTouch 1 }
+set used [open $reports/spares_used.txt w]
+puts $used [join $spare_used \n]
+close $used
+puts "spare eco: [llength $spare_used] spares used, [llength $spare_disconnect] pins moved, [dict size $touched] nets changed"
+
+# HELD WIRES
+# The changed nets lose their wires and are routed in a session of their own,
+# in which every other net is held as a special net, so that the router moves
+# no other wire. The patched DEF keeps every other wire as it was.
+foreach name [dict keys $touched] {
+    set wire [[find_net $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set changed [open $reports/nets_changed.txt w]
+puts $changed [join [lsort [dict keys $touched]] \n]
+close $changed
+write_def $reports/patched.def
