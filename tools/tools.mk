@@ -44,3 +44,7 @@ SIM = poppy
 # sim_run TOP FILELIST: four states, with the kit's functional cell models and
 # no timing
 sim_run = $(SIM) sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps -f $(2)
+
+# The router's warning for pins that fixed wires leave no access to. The
+# metal-only stage stops on it, since such a pin may stay unconnected.
+PNR_WALLED_IN = DRT-9911
