@@ -236,7 +236,7 @@ $(SPARE_DIR)/inputs.sha: $(eco3_START)/$(DESIGN_NAME).odb FORCE
 	$(call hash, sha256sum $(eco3_START)/$(DESIGN_NAME).odb $(eco3_START)/$(DESIGN_NAME).def $(eco3_START)/$(DESIGN_NAME).v \
 	  $(B)/gplace/spares.txt $(eco3_CHAINS) $(eco3_LOGIC) flow/spare_eco.py flow/spare_eco.tcl flow/spare_hold.py flow/spare_route.tcl \
 	  flow/spare_load.tcl flow/spare_checks.tcl flow/eco_patch.py flow/eco_extract.tcl flow/rcx.tcl $(FLOW_LIB) $(AFTER_TREE) \
-	  $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(SC_LEF); $(call settings,$(SPARE_VARS) eco3_UNIT eco3_AVOID))
+	  $(SDC_FILE) $(SLOW_LIB) $(FAST_LIB) $(RC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(SC_LEF); $(call settings,$(SPARE_VARS) eco3_UNIT eco3_AVOID))
 
 $(SPARE_DIR)/$(DESIGN_NAME).odb: export STAGE_DIR = $(SPARE_DIR)
 $(SPARE_DIR)/$(DESIGN_NAME).odb: $(SPARE_DIR)/inputs.sha
@@ -249,6 +249,8 @@ $(SPARE_DIR)/$(DESIGN_NAME).odb: $(SPARE_DIR)/inputs.sha
 	python3 flow/spare_hold.py hold --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
 	  --tech-lef $(TECH_LEF) --out $(SPARE_DIR)/held.def
 	$(call pnr_run,flow/spare_route.tcl,$(SPARE_DIR)/spare_route.log)
+	@if grep -q "$(PNR_WALLED_IN)" $(SPARE_DIR)/spare_route.log; then \
+	  grep "$(PNR_WALLED_IN)" $(SPARE_DIR)/spare_route.log; echo "spare eco: pins of changed nets are walled in"; exit 1; fi
 	python3 flow/spare_hold.py splice --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
 	  --routed $(SPARE_DIR)/routed.def --out $(SPARE_DIR)/spliced.def
 	$(call pnr_run,flow/spare_load.tcl,$(SPARE_DIR)/spare_load.log)

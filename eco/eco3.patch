@@ -21,7 +21,7 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface
  =======  =============  ======  ===========================================================
  
  Reset values are in parentheses. All registers return to them on a core
-@@ -175,7 +177,12 @@
+@@ -175,7 +177,16 @@
  - ACTIVE_SHIFTS, ENERGY_MAX and NOISE are written by the shift test,
    ACTIVE_CODES by the allocation, and VERDICT by accepted verdicts
    (cleared when a slot starts).
@@ -32,10 +32,14 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface
 +  they complete with OKAY and change nothing.
 +- ID reads the block's revision in REVISION, 3 here, and zero in its
 +  other bits. It is a constant: a core reset does not change it.
++  Revision 3 is built on revision 0, so it has neither the rounding
++  quantizers of revision 1 nor the PEAK_RANGE field of revision 2.
++  REVISION names a build, and software must not infer those features
++  from its value.
  
  Memories
  --------
-@@ -219,7 +226,8 @@
+@@ -219,7 +230,8 @@
    - ahb_hsize is 3 or more, or the access is not aligned to its size,
    - a register is accessed with a size other than word,
    - a memory is accessed while a slot is in progress,

@@ -60,6 +60,7 @@ source flow/reports.tcl
 # The worst setup path at the slow corner and hold path at the fast corner
 # through each used spare's output. A spare fed only from the held request
 # fields has no hold path, since the SDC leaves their hold untimed.
+set negative {}
 set record [open $reports/new_paths.txt w]
 foreach name $spare_used {
     set inst [find_inst $name]
@@ -69,10 +70,16 @@ foreach name $spare_used {
         foreach {check scene} {max slow min fast} {
             set path [lindex [find_timing_paths -path_delay $check -scenes $scene -through $pin -sort_by_slack] 0]
             if {$path eq "" && $check eq "min"} {
-                puts $record [format "%-5s %-4s %-12s no timed path" hold $scene $name]
+                set starts [lsort -unique [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]]
+                set others [lsearch -all -inline -not -glob $starts "u_cdc_bridge.hold_*"]
+                if {[llength $starts] == 0 || [llength $others] > 0} {
+                    error "spare eco: no hold path through $name, which is fed from [join $others {, }]"
+                }
+                puts $record [format "%-5s %-4s %-12s no timed path, fed from held request fields only" hold $scene $name]
                 continue
             }
             if {$path eq ""} { error "spare eco: no setup path through $name" }
+            if {[get_property $path slack] < 0} { lappend ::negative "$name $check [get_property $path slack]" }
             puts $record [format "%-5s %-4s %-12s slack %7.3f ns  from %s  to %s" \
                 [expr {$check eq "max" ? "setup" : "hold"}] $scene $name [get_property $path slack] \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -85,3 +92,11 @@ foreach {check scene} {max slow min fast} {
         -group_path_count 3 -fields {slew cap fanout} > $reports/new_paths_$scene.txt
 }
 puts [read [open $reports/new_paths.txt]]
+if {[llength $negative] > 0} { error "spare eco: paths through the spares fail: [join $negative {; }]" }
+
+# The stage repairs nothing, so any slew, load or fanout above the SDC's
+# limits stops it. Revision 0 has none.
+set electrical [open $reports/electrical.txt]
+set violations [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
+if {$violations > 0} { error "spare eco: $violations pins above the SDC's slew, load or fanout limits (electrical.txt)" }

@@ -181,6 +181,8 @@ class Binding:
             if direction == "output":
                 inst, pin = reference.rsplit("/", 1)
                 self.database.net_of(reference)
+                if inst not in self.netlist.insts or pin not in self.cells[self.netlist.insts[inst][0]].inputs:
+                    raise SystemExit(f"spare eco: {name} drives {reference}, which is not an input pin")
                 candidates[name] = [(inst, pin)]
                 continue
             inst, pin = reference.rsplit("/", 1)

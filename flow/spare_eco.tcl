@@ -16,8 +16,12 @@ close $start
 # new connections. No cell is added, removed or moved.
 source $reports/patch.tcl
 set touched {}
+# Only signal nets are routed again. A clock or scan enable net would keep
+# its old wires, so the stage stops on one.
 proc touch {net} {
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched [$net getName] 1 }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} return
+    if {[$net getSigType] ne "SIGNAL"} { error "spare eco: the change touches [$net getName], a [$net getSigType] net" }
+    dict set ::touched [$net getName] 1
 }
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]

@@ -45,33 +45,45 @@ def net_name(entry):
     return match.group(1).replace("\\", "")
 
 
-def layer_widths(tech_lef):
-    widths = {}
+def layer_rules(tech_lef):
+    """Default wire width and least spacing of each layer, in database units."""
+    widths, spacings = {}, {}
     layer = None
     for line in open(tech_lef):
-        fields = line.split()
+        fields = line.split("#")[0].split()
         if len(fields) >= 2 and fields[0] == "LAYER":
             layer = fields[1]
         elif len(fields) >= 2 and fields[0] == "WIDTH" and layer is not None and layer not in widths:
             widths[layer] = round(float(fields[1]) * 1000)
+        elif len(fields) >= 3 and fields[:2] == ["WIDTH", "0"] and layer is not None and layer not in spacings:
+            spacings[layer] = round(float(fields[2].rstrip(";")) * 1000)
+        elif len(fields) >= 2 and fields[0] == "SPACING" and layer is not None and layer not in spacings:
+            spacings[layer] = round(float(fields[1]) * 1000)
         elif len(fields) >= 2 and fields[0] == "END" and fields[1] == layer:
             layer = None
-    return widths
+    return widths, spacings
 
 
-def rule_widths(head):
-    """Wire widths of each non-default rule in the DEF, by layer."""
+def rule_layers(head):
+    """Wire width and spacing of each non-default rule in the DEF, by layer."""
     rules = {}
     rule = None
+    inside = False
     for line in head:
         if line is None:
+            continue
+        if line.startswith("NONDEFAULTRULES"):
+            inside = True
+        elif line.startswith("END NONDEFAULTRULES"):
+            inside = False
+        if not inside:
             continue
         match = re.match(r"\s*-\s+(\S+)\s*$", line)
         if match:
             rule = rules.setdefault(match.group(1), {})
-        match = re.match(r"\s*\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)", line)
+        match = re.match(r"\s*\+\s+LAYER\s+(\S+)\s+WIDTH\s+(\d+)(?:\s+SPACING\s+(\d+))?", line)
         if match and rule is not None:
-            rule[match.group(1)] = int(match.group(2))
+            rule[match.group(1)] = (int(match.group(2)), int(match.group(3) or 0))
     return rules
 
 
@@ -80,8 +92,10 @@ STATEMENT = re.compile(r"^\s*(?:\+\s+ROUTED|NEW)\s+(\w+)(\s+TAPER)?\s+" + POINT 
                        r"\s*(?:" + POINT + r"|RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\w+))?\s*;?\s*$")
 
 
-def special_shapes(entry, widths, rules):
-    """The entry's wires as special-net shapes: one RECT per segment or patch, and its vias."""
+def special_shapes(entry, widths, spacings, rules):
+    """The entry's wires as special-net shapes: one RECT per segment or patch, and its vias.
+    A net with a non-default rule has its wires grown by the rule's spacing beyond the
+    layer's own, so that a new wire keeps the rule's distance from them."""
     header = []
     shapes = []
     rule = None
@@ -104,8 +118,8 @@ def special_shapes(entry, widths, rules):
         if x2 is not None:
             x2 = x1 if x2 == "*" else int(x2)
             y2 = y1 if y2 == "*" else int(y2)
-            width = widths[layer] if taper or rule is None else rule.get(layer, widths[layer])
-            half = width // 2
+            width, spacing = (widths[layer], 0) if taper or rule is None else rule.get(layer, (widths[layer], 0))
+            half = width // 2 + max(0, spacing - spacings[layer])
             shapes.append(f"+ RECT {layer} ( {min(x1, x2) - half} {min(y1, y2) - half} ) "
                           f"( {max(x1, x2) + half} {max(y1, y2) + half} )")
         elif dx1 is not None:
@@ -122,11 +136,16 @@ def special_shapes(entry, widths, rules):
     return text.rstrip("\n") + " ;\n", len(shapes)
 
 
+def changed_nets(path):
+    """Names of the changed nets, as net_name spells them (the database escapes brackets)."""
+    return {line.strip().replace("\\", "") for line in open(path) if line.strip()}
+
+
 def hold(args):
-    changed = {line.strip() for line in open(args.changed) if line.strip()}
+    changed = changed_nets(args.changed)
     head, entries, tail = sections(args.patched)
-    widths = layer_widths(args.tech_lef)
-    rules = rule_widths(head)
+    widths, spacings = layer_rules(args.tech_lef)
+    rules = rule_layers(head)
     kept, held = [], []
     shape_count = 0
     for entry in entries:
@@ -135,7 +154,7 @@ def hold(args):
             kept.append("".join(entry))
             changed.discard(name)
         else:
-            text, count = special_shapes(entry, widths, rules)
+            text, count = special_shapes(entry, widths, spacings, rules)
             held.append(text)
             shape_count += count
     if changed:
@@ -162,10 +181,23 @@ def hold(args):
     print(f"spare hold: {len(kept)} nets to route, {len(held)} held with {shape_count} shapes")
 
 
+def vias(head):
+    """The DEF's VIAS section."""
+    text = [line for line in head if line is not None]
+    start = next((i for i, line in enumerate(text) if line.startswith("VIAS ")), None)
+    if start is None:
+        return []
+    end = next(i for i in range(start, len(text)) if text[i].startswith("END VIAS"))
+    return text[start:end + 1]
+
+
 def splice(args):
     head, entries, tail = sections(args.patched)
-    changed = {line.strip() for line in open(args.changed) if line.strip()}
-    _, routed_entries, _ = sections(args.routed)
+    changed = changed_nets(args.changed)
+    routed_head, routed_entries, _ = sections(args.routed)
+    # The router may define vias of its own, which the patched DEF would lack.
+    if vias(routed_head) != vias(head):
+        raise SystemExit("spare splice: the routed DEF defines vias that the patched DEF lacks")
     routed = {net_name(entry): entry for entry in routed_entries}
     missing = sorted(changed - set(routed))
     if missing:
