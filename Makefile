@@ -63,7 +63,7 @@ $(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,
 
 $(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl $(AFTER_TREE),$(CTS_VARS)))
 $(eval $(call stage,route,$(B)/cts/$(DESIGN_NAME).odb,flow/route.tcl $(AFTER_TREE),$(ROUTE_VARS)))
-$(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(AFTER_TREE),$(FINISH_VARS)))
+$(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl flow/npc_pairs.tcl flow/npc_pairs.py flow/database.tcl $(SC_GDS) $(AFTER_TREE),$(FINISH_VARS)))
 
 floorplan: $(B)/floorplan/$(DESIGN_NAME).odb
 power:     $(B)/power/$(DESIGN_NAME).odb
@@ -175,7 +175,7 @@ endef
 define revision_patch
 $(B)/$(1)/final/inputs.sha: $($(1)_START)/$(DESIGN_NAME).odb $(B)/$(1)/synth/$(DESIGN_NAME).v FORCE
 	$$(call hash, sha256sum $($(1)_START)/$(DESIGN_NAME).odb $($(1)_CHAINS) $(B)/$(1)/synth/$(DESIGN_NAME).v flow/eco.tcl flow/eco_patch.py $($(1)_START)/$(DESIGN_NAME).def $($(1)_START)/$(DESIGN_NAME).v \
-	  flow/eco_extract.tcl flow/rcx.tcl flow/npc_pairs.tcl flow/npc_pairs.py $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
+	  flow/eco_extract.tcl flow/rcx.tcl flow/npc_pairs.tcl flow/npc_pairs.py flow/database.tcl $(SC_GDS) $(FLOW_LIB) $(AFTER_TREE) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF); $$(call settings,$(ECO_VARS)))
 
 $(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_INPUT = $($(1)_START)/$(DESIGN_NAME).odb
 $(B)/$(1)/final/$(DESIGN_NAME).odb: export STAGE_DIR = $(B)/$(1)/final
@@ -235,7 +235,7 @@ SPARE_DIR  = $(B)/eco3/final
 $(SPARE_DIR)/inputs.sha: $(eco3_START)/$(DESIGN_NAME).odb FORCE
 	$(call hash, sha256sum $(eco3_START)/$(DESIGN_NAME).odb $(eco3_START)/$(DESIGN_NAME).def $(eco3_START)/$(DESIGN_NAME).v \
 	  $(B)/gplace/spares.txt $(eco3_CHAINS) $(eco3_LOGIC) flow/spare_eco.py flow/spare_eco.tcl flow/spare_hold.py flow/spare_route.tcl \
-	  flow/spare_load.tcl flow/spare_checks.tcl flow/eco_patch.py flow/eco_extract.tcl flow/rcx.tcl $(FLOW_LIB) $(AFTER_TREE) \
+	  flow/spare_load.tcl flow/spare_checks.tcl flow/database.tcl flow/eco_patch.py flow/eco_extract.tcl flow/rcx.tcl $(FLOW_LIB) $(AFTER_TREE) \
 	  $(SDC_FILE) $(SLOW_LIB) $(FAST_LIB) $(RC_FILE) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(SC_LEF); $(call settings,$(SPARE_VARS) eco3_UNIT eco3_AVOID))
 
 $(SPARE_DIR)/$(DESIGN_NAME).odb: export STAGE_DIR = $(SPARE_DIR)

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/save.tcl
 source flow/modes.tcl
 source flow/npc_pairs.tcl
+source flow/database.tcl
 set reports $::env(STAGE_DIR)
 set db [ord::get_db]
 
@@ -20,20 +21,10 @@ set touched {}
 proc touch {net} {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched [$net getName] 1 }
 }
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "eco: no instance $name" }
-    return $inst
-}
-proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { error "eco: no net $name" }
-    return $net
-}
 
 foreach item $eco_disconnect {
     lassign $item name pin
-    set iterm [[find_inst $name] findITerm $pin]
+    set iterm [database_pin $name $pin]
     touch [$iterm getNet]
     $iterm disconnect
 }
@@ -58,8 +49,7 @@ foreach item $eco_cells {
 }
 foreach item $eco_connect {
     lassign $item name pin net_name
-    set iterm [[find_inst $name] findITerm $pin]
-    if {$iterm eq "NULL"} { error "eco: no pin $pin on $name" }
+    set iterm [database_pin $name $pin]
     set net [find_net $net_name]
     $iterm connect $net
     touch $net
@@ -280,17 +270,7 @@ set npc_pairs [llength [npc_conflicts filled]]
 save_stage {def verilog}
 
 # FINAL CHECKS
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-drt::check_drc -output_file $reports/drc.rpt
-set markers 0
-set report [open $reports/drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "violation type*" $line]} { incr markers }
-}
-close $report
-foreach net {vccd1 vssd1} {
-    check_power_grid -net $net -error_file $reports/grid_$net.rpt
-}
+lassign [layout_checks $reports] antennas markers
 set new_cells 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && ![string match "*fill*" [[$inst getMaster] getName]]} { incr new_cells }

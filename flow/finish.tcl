@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/save.tcl
 source flow/modes.tcl
 source flow/npc_pairs.tcl
+source flow/database.tcl
 set reports $::env(STAGE_DIR)
 
 # REPAIR ON THE ROUTED WIRES
@@ -69,17 +70,7 @@ save_stage {def verilog}
 # FINAL CHECKS
 # The rule check keeps its markers in this session's database alone, after
 # the stage's database is written.
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-drt::check_drc -output_file $reports/drc.rpt
-set markers 0
-set report [open $reports/drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "violation type*" $line]} { incr markers }
-}
-close $report
-foreach net {vccd1 vssd1} {
-    check_power_grid -net $net -error_file $reports/grid_$net.rpt
-}
+lassign [layout_checks $reports] antennas markers
 set checks [open $reports/checks.txt w]
 puts $checks "antenna violations $antennas"
 puts $checks "routing rule markers $markers"

@@ -1,13 +1,9 @@
 source flow/setup.tcl
 source flow/save.tcl
 source flow/modes.tcl
+source flow/database.tcl
 set reports $::env(STAGE_DIR)
 set spare_used [split [string trim [read [open $reports/spares_used.txt]]] \n]
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "spare eco: no instance $name" }
-    return $inst
-}
 
 # CELLS AGAINST THE START
 set before {}
@@ -32,17 +28,7 @@ check_placement -verbose
 save_stage {def verilog}
 
 # FINAL CHECKS
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-drt::check_drc -output_file $reports/drc.rpt
-set markers 0
-set report [open $reports/drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match "violation type*" $line]} { incr markers }
-}
-close $report
-foreach net {vccd1 vssd1} {
-    check_power_grid -net $net -error_file $reports/grid_$net.rpt
-}
+lassign [layout_checks $reports] antennas markers
 set checks [open $reports/checks.txt w]
 puts $checks "cells added 0"
 puts $checks "antenna violations $antennas"

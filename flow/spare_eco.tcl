@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/save.tcl
 source flow/modes.tcl
+source flow/database.tcl
 set reports $::env(STAGE_DIR)
 set db [ord::get_db]
 
@@ -23,23 +24,12 @@ proc touch {net} {
     if {[$net getSigType] ne "SIGNAL"} { error "spare eco: the change touches [$net getName], a [$net getSigType] net" }
     dict set ::touched [$net getName] 1
 }
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "spare eco: no instance $name" }
-    return $inst
-}
-proc find_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { error "spare eco: no net $name" }
-    return $net
-}
 
 # Spares are kept from repair, which also refuses them a new net.
 foreach name $spare_release { [find_inst $name] setDoNotTouch 0 }
 foreach item $spare_disconnect {
     lassign $item name pin
-    set iterm [[find_inst $name] findITerm $pin]
-    if {$iterm eq "NULL"} { error "spare eco: no pin $pin on $name" }
+    set iterm [database_pin $name $pin]
     touch [$iterm getNet]
     $iterm disconnect
 }
@@ -49,8 +39,7 @@ foreach name $spare_nets {
 }
 foreach item $spare_connect {
     lassign $item name pin net_name
-    set iterm [[find_inst $name] findITerm $pin]
-    if {$iterm eq "NULL"} { error "spare eco: no pin $pin on $name" }
+    set iterm [database_pin $name $pin]
     set net [find_net $net_name]
     $iterm connect $net
     touch $net
