@@ -250,3 +250,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.826, 0.826, 0.828 (placed cells)
      - 46.05% starting (floorplan check)
+   * - eco3 (eco3.rst)
+     - 2026-12-22
+     - revision 3, revision 0 changed in metal on 15 spares of u_csr, 30 nets routed again: SIGNOFF PASS, frozen base layers, equivalent
+     - +0.675 / 0 (func, ss); new paths +3.05
+     - +4.160 (sign-off's report)
+     - +0.115 (ff); new paths +0.48
+     - 0
+     - 0 (kit's deck and router)
+     - 0.826 (placed cells, as revision 0)
+     - as revision 0

@@ -43,3 +43,17 @@ bauchi_jd_eco2,setup_slack_ns,0.214847
 bauchi_jd_eco2,synth_cells,47558
 bauchi_jd_eco2,timed_endpoints,74364
 bauchi_jd_eco2,wire_length_um,5.4712e+06
+bauchi_jd_eco3,bench_slot_latency_cycles,24308
+bauchi_jd_eco3,cell_area_um2,825830
+bauchi_jd_eco3,core_area_um2,6.23665e+06
+bauchi_jd_eco3,die_area_um2,6.37161e+06
+bauchi_jd_eco3,excepted_endpoints,6318
+bauchi_jd_eco3,exceptions,22
+bauchi_jd_eco3,hold_slack_ns,0.115347
+bauchi_jd_eco3,max_delays_ns,12.207
+bauchi_jd_eco3,period_ns,12.207
+bauchi_jd_eco3,power_mw,113.165
+bauchi_jd_eco3,setup_slack_ns,0.675166
+bauchi_jd_eco3,synth_cells,47196
+bauchi_jd_eco3,timed_endpoints,74346
+bauchi_jd_eco3,wire_length_um,5.45996e+06
