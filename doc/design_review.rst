@@ -333,3 +333,106 @@ measurement. A fifth showed up while they were done.
        them would need the changed nets routed in a session of their own
        with every other net held as special wiring.
      - eco_patch
+
+
+Review of revision 3 in metal
+-----------------------------
+
+Before revision 3 was signed off, its RTL patch, its spare netlist and
+the stage that binds it were read by a reviewer who took no part in the
+change. The reviewer proved the spare logic, applied to revision 0's
+netlist, against the patched RTL at the three response registers with
+every register state free (each of three layouts, and one planted
+miswiring failed the proof), ran the unit bench on the patched sources
+(3,041 checks passed), and compared the routed DEF with revision 0's:
+every net outside the 30 changed ones is textually the same, and
+components, pins, supply nets and vias are unchanged. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The stage stopped only on routing rule markers and antennas. Two
+       earlier layouts had pins at 0.92 and 0.80 ns against the SDC's
+       0.75 ns limit, and the stage passed them.
+     - fault
+     - The stage stops on any slew, load or fanout violation (revision 0
+       has none) and on a negative slack through a spare. With index
+       bit 2 tapped directly, as in the 0.80 ns layout, it stops on 4
+       pins at 0.82 ns.
+     - eco3 (bad input run)
+   * - M2
+     - The list of changed nets holds database names, whose brackets are
+       escaped, and the DEF reader unescaped them, so a tap on a net such
+       as ``u_cdc_bridge.hold_addr[2]`` stopped the hold step with
+       "changed nets not in the DEF".
+     - fault
+     - Both sides are compared without escapes.
+     - eco3
+   * - M3
+     - The held clock wires lost their non-default rule, so the router
+       kept new wires at the layer's spacing from them: 25 pairs of met3
+       wires 0.38 um from clk_core leaves, where the rule asks 0.705 um.
+       Sign-off holds such nets to the LEF's spacing only.
+     - risk
+     - A held wire of a net with a non-default rule is grown by the
+       rule's spacing less the layer's own.
+     - eco3
+   * - M4
+     - Revision 3's database, loaded from its DEF, had lost don't-touch
+       on all 93 spares, which the next metal change relies on.
+     - risk
+     - The load step marks every spare again.
+     - eco3
+   * - M5
+     - A moved pin on a clock or scan enable net would not have been
+       routed again, with no message.
+     - risk
+     - The stage stops on a changed net that is not a signal net.
+     - by reasoning; the change touches none
+   * - M6
+     - The stage did not check that a changed net reaches all its pins.
+     - risk
+     - The stage stops on the router's warning for walled-in pins (the
+       case that refused spare_2_4). Opens are left to the sign-off
+       command's routing check and LVS.
+     - eco3, sign-off routing and lvs
+   * - M7
+     - A missing hold path was accepted for any spare.
+     - remark
+     - Accepted only where every startpoint is a held request field.
+     - eco3
+   * - M8
+     - The stage's content hash left out the slow and fast Liberty files
+       and the RC settings that it reads.
+     - remark
+     - Added. A missing file still hashes as absent rather than failing.
+     - none
+   * - M9
+     - The splice took only the nets from the routed DEF, so a via that
+       the router defined would be lost. A ``drives`` pin was not
+       checked to be an input.
+     - remark
+     - The splice stops if the routed DEF's vias differ, and a
+       ``drives`` pin must be an input pin.
+     - eco3
+   * - M10
+     - Tapped nets are routed again whole, not extended: the 30 nets
+       grew from 4,718 to 8,055 um, net20657 from 834 to 1,485 um.
+     - remark
+     - None. The stage's extraction and sign-off time every load of the
+       rerouted nets.
+     - eco3, sign-off slack
+   * - M11
+     - Revision 3 reads REVISION = 3 without ECO 1 or ECO 2, and the
+       interface did not say so.
+     - remark
+     - The interface says that REVISION names a build and implies no
+       feature of revisions 1 and 2.
+     - none

@@ -1,11 +1,14 @@
 Functional changes after the freeze
 ===================================
 
-The frozen design (revision 0) is delivered together with two revisions
-that each add one functional change to the routed database of the
-revision before. Revision 0's RTL, scripts and database stay as they
-are, so ``make`` still rebuilds it, and each change is kept as a patch in
-``eco/`` together with its model and test changes.
+The frozen design (revision 0) is delivered together with three revisions
+that each add one functional change to a routed database. Revisions 1
+and 2 patch the database of the revision before them with new cells.
+Revision 3 changes revision 0 in metal only, on its spare cells, for a
+stepping whose base layers are already in fabrication. Revision 0's RTL,
+scripts and database stay as they are, so ``make`` still rebuilds it, and
+each change is kept as a patch in ``eco/`` together with its model and
+test changes.
 
 ==========  ===========================  ==============================
 revision    change                       patches
@@ -14,6 +17,8 @@ revision    change                       patches
 1           ECO 1, soft-bit quantizer    ``eco/eco1.patch``
 2           ECO 1 and ECO 2, peak range  ``eco/eco1.patch``,
                                          ``eco/eco2.patch``
+3           ID register, read-only       ``eco/eco3.patch`` (on
+            writes refused, in metal     revision 0)
 ==========  ===========================  ==============================
 
 ECO 1 changes the quantizers in sb_out from truncation to rounding to the
@@ -21,8 +26,12 @@ nearest step, ties away from zero, with symmetric saturation at plus or
 minus 31. ECO 2 adds the field PEAK_RANGE (bits 10:8, reset value 7) to
 register SHIFT_TEST. In the second pass of the shift test a shift is then
 active only when its window energy is above the noise threshold and also
-reaches E_max >> PEAK_RANGE. Each revision's specification, interface and
-model are the patched copies of ``doc/`` and ``model/``.
+reaches E_max >> PEAK_RANGE. Revision 3 makes offset 0x003C the
+read-only register ID, whose bits 3:0 (REVISION) read 3, and a write to a
+read-only register (STATUS, ACTIVE_SHIFTS, ENERGY_MAX, NOISE,
+ACTIVE_CODES, VERDICT, ID) then ends with ERROR and changes nothing. Each
+revision's specification, interface and model are the patched copies of
+``doc/`` and ``model/``.
 
 Building a revision
 -------------------
@@ -163,3 +172,70 @@ of that layout, the 400-cell target and a ``[frozen]`` table against
 revision 0 with the exceptions that ``make eco-except`` prints for it.
 The list of revision 2 cannot serve, because it holds the cells of ECO 1
 and ECO 2's patch report there is taken against revision 1.
+
+Revision 3 in metal
+-------------------
+
+``make eco3`` builds revision 3 from revision 0's routed database. Its
+sources are made as for the other revisions, and its synthesis serves
+only as the reference of the equivalence proof. The layout is a change of
+connections between cells that are already placed:
+
+- The change is written by hand as a netlist of the spare gate types,
+  ``eco/eco3_spares.v``. Each input port names the database pin whose net
+  it takes, either an output pin with its buffer and inverter tree (in
+  true or inverted polarity) or an input pin with its own net. Each output
+  port names the input pin that it takes over.
+- ``flow/spare_eco.py`` binds every gate to a free spare of its type in
+  the u_csr group (inputs on the tie net, no load), the set of spares with
+  the least distance to the gates' nets, and fills a constant input from
+  the group's tie cell. For each input it takes the net of the tree whose
+  driver's output transition rises least, estimated from the Liberty
+  tables at the slow corner and the half perimeter of the net with the new
+  pins. It writes ``patch.tcl`` and the report ``spare_map.txt``.
+- ``flow/spare_eco.tcl`` moves the pins in the database, takes the wires
+  off every net whose pins changed and writes the patched DEF.
+- The changed nets are routed in a session of their own
+  (``flow/spare_route.tcl``), on a DEF in which every other net is a
+  special net whose wires are fixed shapes (``flow/spare_hold.py hold``).
+  The router can then move no other wire. ``flow/spare_hold.py splice``
+  copies the new wiring of the changed nets into the patched DEF, so
+  every other net keeps the wiring of revision 0 exactly.
+- ``flow/spare_checks.tcl`` loads the result, stops if any cell was added,
+  removed, moved or resized, or on a routing rule marker or an antenna
+  violation (the stage can add no diode), extracts as sign-off does, and
+  reports timing, slew and the worst setup and hold path through each
+  used spare (``new_paths.txt``).
+
+A spare can be refused by name (``eco3_AVOID``): the first NOR2 of the
+group has held met1 wires on both sides of its inputs, which leaves one
+track for two nets. The gates that drive the response registers in
+revision 0 are of the smallest sizes and stand 70 to 230 um from the
+spares, too weak for a wire there and back. The read data bits therefore
+join at an OR term of their read multiplexers that is formed near the
+spares, and the refusal is rebuilt from the old register write (an OR4B
+of size 4) and memory access (buffered) rather than from the old refusal.
+
+``signoff/bauchi_jd_eco3.toml`` holds the base layers of revision 0
+(the same cells in the same places, fill included), the clock trees, pins,
+pin order and outline, and the supply grid's via4 and met5. The changed
+nets take wires from li1 (via landings) to met4. Run record: runs/eco3.rst.
+
+Carrying the change into revisions 1 and 2
+-------------------------------------------
+
+Not built here. ``eco/eco3.patch`` applies to the sources of revision 1
+(after ``eco/eco1.patch``) without offsets. On revision 2's sources it
+applies with line offsets except two hunks of the unit bench
+``tb/unit/control_tb.sv``, which ECO 2 also changes, so those two would be
+redone by hand. A stepping that carries the change into revision 1 or 2
+becomes a revision of its own, whose REVISION value is its own number, so
+the patch for it sets that value.
+
+In metal, the same stage would start from that revision's routed
+database (``eco3_START``) with its own spare record and chain report. ECO
+1 and ECO 2 added cells but used no spares, so every spare of u_csr is
+free there too. ECO 2 rebuilt the read value of SHIFT_TEST, so the names
+of the read multiplexer gates that ``eco/eco3_spares.v`` joins
+(``_065763_``, ``_065779_``, ``_069286_``, ``_042380_``, ``_066733_``)
+must be looked up again in that database, and the new paths timed there.

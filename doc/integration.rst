@@ -118,6 +118,10 @@ clk_fabric  ff      119     0.428  0.437  0.447  0.020
   stayed in place. Its clk_core mean becomes 4.270 and 1.654 ns, its
   latest flop 4.546 and 1.728 ns and its skew 0.662 and 0.214 ns (ss and
   ff). clk_fabric does not move.
+- Revision 3 changes no tree. On its stage's extraction, made as
+  sign-off extracts, clk_core's mean is 4.269 and 1.654 ns, its latest
+  flop 4.533 and 1.722 ns and its skew 0.649 and 0.208 ns (ss and ff),
+  within 1 ps of revision 0's. clk_fabric does not move.
 - The skew is set by the gated branches of clk_core against the free
   ones, and the port registers lie within 0.195 ns of the mean.
 - The finish stage's own extraction of revision 0 gives means 3 to 6%
@@ -222,6 +226,28 @@ from revision 0's routed database with its own sign-off configuration and
 ``[frozen]`` exceptions (Functional changes after the freeze, section
 Revision order).
 
+Revision 3 masks
+----------------
+
+Revision 3 is revision 0 changed in metal only (Functional changes after
+the freeze, section Revision 3 in metal). It has the same cells in the
+same places, fill included, so it reuses every base-layer mask of
+revision 0. It rewires 15 spare gates of u_csr and routes 30 nets again,
+and every other wire is revision 0's. These masks differ:
+
+=======================  ======================================================
+layers                   change
+=======================  ======================================================
+li1                      landings of new mcon vias on cell pins only, no wire
+mcon, met1, via, met2    new wires and vias of the 30 nets, old ones removed
+via2, met3, via3, met4   the same
+via4, met5               unchanged (the supply grid's connection to the straps)
+=======================  ======================================================
+
+A revision 3 stepping orders masks for mcon to met4 and, where a landing
+falls outside a pin's own li1, for li1. Its scan chains, clock trees,
+pins and port timing are those of revision 0.
+
 Scan
 ----
 
@@ -249,10 +275,13 @@ Hand-off views
 --------------
 
 Each revision keeps its views in its own folder: ``build/bauchi_jd`` for
-revision 0, ``build/bauchi_jd/eco1`` for revision 1 (ECO 1) and
-``build/bauchi_jd/eco2`` for revision 2 (ECO 1 and ECO 2). The targets
+revision 0, ``build/bauchi_jd/eco1`` for revision 1 (ECO 1),
+``build/bauchi_jd/eco2`` for revision 2 (ECO 1 and ECO 2) and
+``build/bauchi_jd/eco3`` for revision 3 (revision 0 in metal). The targets
 below build revision 0. A revision is built by ``make eco1``,
-``eco1-gds`` and ``eco1-views`` in their place (and the same for eco2).
+``eco1-gds`` and ``eco1-views`` in their place (and the same for eco2 and
+eco3). Revision 3's database is loaded from its DEF, so it carries no
+settings beyond what the DEF holds.
 
 ========  =================================  ======  ==========================================
 view      file in the revision's folder      target  contents
@@ -282,6 +311,9 @@ SDC       ``views/bauchi_jd_model.sdc``      views   the functional SDC without 
                                                      ports' driving cells, for the Liberty
 ========  =================================  ======  ==========================================
 
-- The LEF and both mode SDCs are the same files in all three revisions.
+- The LEF and both mode SDCs are the same files in revisions 0 to 2.
+  Revision 3 has the same SDCs, and its LEF holds the same pins, shapes
+  and obstructions as revision 0's, with the pins written in another
+  order.
 - The timing models leave out exceptions given with -through or -to, so
   a model can be tighter than the block's own timing.
