@@ -146,7 +146,7 @@ exceptions are the cells that the patches removed and the new flops,
 which ``make eco-except`` prints from the patch reports. Each revision
 has its own target: at most 400 cells added or moved against revision 0.
 
-``make signoff`` runs the sign-off command on revision 0 and both
+``make signoff`` runs the sign-off command on revision 0 and the three
 revisions, and the project's own scan, four-state and clock checks on
 each (``make eco-checks REVISION=eco1``).
 
