@@ -17,9 +17,11 @@ all: place
 # STAGE INPUTS BY CONTENT
 # Each stage has a hash of everything it reads. The hash file changes only when
 # that content changes, so a stage reruns on new content and never on a new date.
+# A listed file that is missing or unreadable stops the build.
 define hash
 	@mkdir -p $(@D)
-	@{ $(1); } | sha256sum > $@.new
+	@( set -e; $(1) ) > $@.list
+	@sha256sum < $@.list > $@.new && rm -f $@.list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 

@@ -412,8 +412,12 @@ components, pins, supply nets and vias are unchanged. The findings:
      - The stage's content hash left out the slow and fast Liberty files
        and the RC settings that it reads.
      - remark
-     - Added. A missing file still hashes as absent rather than failing.
-     - none
+     - Added. After release 1.1 the hash of every stage runs its listing
+       as one shell with ``set -e``, so a listed file that is missing or
+       unreadable stops the build; the hash of files that are all present
+       is unchanged, so no stage reruns.
+     - a kit-view hash with a missing LEF named stopped with Error 1,
+       where the earlier listing hashed the error away and passed
    * - M9
      - The splice took only the nets from the routed DEF, so a via that
        the router defined would be lost. A ``drives`` pin was not
