@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -340,6 +340,12 @@ sram-margin:
 	@mkdir -p $(SRAM_MARGIN_DIR)
 	$(call pnr_run,flow/sram_margin.tcl,$(SRAM_MARGIN_DIR)/sram_margin.log)
 	@cat $(SRAM_MARGIN_DIR)/summary.txt
+
+# Masks that revision 3 shares with revision 0: the XOR of their GDS streams
+# on each drawing layer. It takes about nine minutes on one core.
+eco3-masks: $(B)/final/$(DESIGN_NAME).gds $(B)/eco3/final/$(DESIGN_NAME).gds
+	klayout -zz -r flow/mask_diff.py -rd a=$(B)/final/$(DESIGN_NAME).gds -rd b=$(B)/eco3/final/$(DESIGN_NAME).gds \
+	  -rd out=$(B)/eco3/final/mask_diff.txt
 
 images: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).def
 images: export STAGE_DIR = $(B)/images

@@ -219,7 +219,9 @@ of size 4) and memory access (buffered) rather than from the old refusal.
 ``signoff/bauchi_jd_eco3.toml`` holds the base layers of revision 0
 (the same cells in the same places, fill included), the clock trees, pins,
 pin order and outline, and the supply grid's via4 and met5. The changed
-nets take wires from li1 (via landings) to met4. Run record: runs/eco3.rst.
+nets take wires and vias from mcon to met4; li1 is allowed to change, but
+the XOR of the two GDS streams (``make eco3-masks``) shows that it does
+not. Run record: runs/eco3.rst.
 
 Carrying the change into revisions 1 and 2
 -------------------------------------------

@@ -238,15 +238,18 @@ and every other wire is revision 0's. These masks differ:
 =======================  ======================================================
 layers                   change
 =======================  ======================================================
-li1                      landings of new mcon vias on cell pins only, no wire
+li1 and below            unchanged: every new mcon via lands on li1 that the
+                         cell already draws
 mcon, met1, via, met2    new wires and vias of the 30 nets, old ones removed
 via2, met3, via3, met4   the same
 via4, met5               unchanged (the supply grid's connection to the straps)
 =======================  ======================================================
 
-A revision 3 stepping orders masks for mcon to met4 and, where a landing
-falls outside a pin's own li1, for li1. Its scan chains, clock trees,
-pins and port timing are those of revision 0.
+The table is measured: an XOR of the two GDS streams on each drawing layer
+(``make eco3-masks``, run eco3, section Masks) is empty on every layer up
+to li1 and on via4 and met5. A revision 3 stepping orders the eight masks
+from mcon to met4. Its scan chains, clock trees, pins and port timing are
+those of revision 0.
 
 Scan
 ----

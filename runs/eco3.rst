@@ -158,7 +158,48 @@ routed netlist equivalent to the patched RTL.
 
 After the run the final checks of the stages moved into a shared file
 (``flow/database.tcl``). Revision 0's and revision 3's DEF, netlist and
-GDS built with it are byte for byte those of the signed-off run.
+GDS built with it are those of the signed-off run (a GDS stream carries
+the date it was written, which differs).
+
+Masks
+-----
+
+``make eco3-masks`` (``flow/mask_diff.py``) XORs revision 3's GDS with
+revision 0's on each drawing layer of the kit's masks. It ran on
+2026-12-22 on the two streams that release 1.1's run built (9 min 27 s,
+6.5 GB); the same streams built in the working checkout gave the same
+table. The table below is the script's report:
+
+========  ======  =============  ==========
+layer     gds     XOR area um2   XOR shapes
+========  ======  =============  ==========
+nwell     64/20   0              0
+diff      65/20   0              0
+tap       65/44   0              0
+poly      66/20   0              0
+nsdm      93/44   0              0
+psdm      94/20   0              0
+hvtp      78/44   0              0
+npc       95/20   0              0
+licon1    66/44   0              0
+li1       67/20   0              0
+mcon      67/44   1.6252         60
+met1      68/20   299.3819       212
+via       68/44   7.2450         322
+met2      69/20   168.7416       314
+via2      69/44   10.9600        274
+met3      70/20   1871.0910      351
+via3      70/44   16.4400        411
+met4      71/20   741.1569       201
+via4      71/44   0              0
+met5      72/20   0              0
+========  ======  =============  ==========
+
+Every new mcon via lands inside li1 that the cell already draws, so the
+li1 mask is revision 0's, and a revision 3 stepping needs new masks for
+mcon to met4 only. The script stops on a stream without a single top
+cell and on outlines that differ (both seen on planted inputs: the kit's
+cell library as one stream, and a 1 um square named bauchi_jd).
 
 Not covered
 -----------
@@ -166,6 +207,7 @@ Not covered
 - The stage estimates a tap's load from the half perimeter of its pins,
   so a tap can still land at the slew limit. The stage's extraction and
   the sign-off command's electrical check are what hold the limit.
-- Whether an li1 via landing falls outside the pin's own li1 shape was
-  not measured; the sign-off command counts li1 among the changed layers.
+- The sign-off command's frozen check counts li1 among the layers that
+  may change; the mask comparison above, not the sign-off command, shows
+  that li1 is unchanged.
 - The change is not carried into revisions 1 and 2 (doc/eco.rst).
