@@ -1,13 +1,7 @@
-# Reports, for each mask layer, where two GDS streams of the block differ:
-# the area of their XOR and the number of separate XOR shapes. It tells which
-# masks a metal-only revision shares with the revision it was made from.
-# Run as: klayout -zz -r flow/mask_diff.py -rd a=A.gds -rd b=B.gds -rd out=REPORT
-# It stops with an error when a stream has no top cell or the two outlines
-# differ, since the comparison would then say nothing.
 import sys
 import pya
 
-# Drawing layers of the masks, from the substrate to the top metal
+# MASK LAYERS
 LAYERS = [
     ("nwell", 64, 20), ("diff", 65, 20), ("tap", 65, 44), ("poly", 66, 20),
     ("nsdm", 93, 44), ("psdm", 94, 20), ("hvtp", 78, 44), ("npc", 95, 20),
@@ -17,6 +11,9 @@ LAYERS = [
 ]
 
 
+# STREAMS
+# Streams without one top cell each, or with other outlines or database
+# units, cannot be compared layer by layer, so the script stops on them.
 def load(path):
     layout = pya.Layout()
     layout.read(path)
@@ -30,17 +27,17 @@ first = load(a)
 second = load(b)
 top_a = first.top_cell()
 top_b = second.top_cell()
-if top_a.bbox() != top_b.bbox():
-    print("mask diff: outlines differ: %s against %s" % (top_a.bbox(), top_b.bbox()))
+if first.dbu != second.dbu or top_a.bbox() != top_b.bbox():
+    print("mask diff: outlines or units differ: %s against %s" % (top_a.dbbox(), top_b.dbbox()))
     sys.exit(1)
 
+# XOR BY LAYER
 lines = ["layer     gds      xor_area_um2  xor_shapes"]
 for name, number, datatype in LAYERS:
     index_a = first.find_layer(number, datatype)
     index_b = second.find_layer(number, datatype)
     region_a = pya.Region() if index_a is None else pya.Region(top_a.begin_shapes_rec(index_a))
     region_b = pya.Region() if index_b is None else pya.Region(top_b.begin_shapes_rec(index_b))
-    # Both streams come from the same tools with the same database unit.
     region_a.merged_semantics = True
     region_b.merged_semantics = True
     difference = region_a ^ region_b

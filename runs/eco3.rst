@@ -166,7 +166,7 @@ Masks
 
 ``make eco3-masks`` (``flow/mask_diff.py``) XORs revision 3's GDS with
 revision 0's on each drawing layer of the kit's masks. It ran on
-2026-12-22 on the two streams that release 1.1's run built (9 min 27 s,
+2026-12-22 on the two streams that release 1.1's run built (9 min 20 s,
 6.5 GB); the same streams built in the working checkout gave the same
 table. The table below is the script's report:
 
