@@ -84,6 +84,15 @@ revision 3's extraction, and 4.270 / 4.546 / 0.662 and 1.654 / 1.728 /
 reads the finish stage's own extraction (4.131 / 4.353 / 0.547 ns at ss),
 which the integration notes explain.
 
+Revision 3's metal-only stage in this run bound the same 15 spares and
+wrote the same checks and new-path report as in run eco3, word for word:
+0 cells added, 0 antenna violations, 0 routing rule markers, and the new
+paths at least +3.049 ns of setup at ss (to rsp_error) and +0.477 ns of
+hold at ff (to rsp_rdata[1]). The mask comparison of a later commit
+(``make eco3-masks``) ran on this run's GDS streams of revisions 0 and 3
+and found them equal on every layer up to li1 and on via4 and met5 (run
+eco3, section Masks).
+
 After make signoff, ``make eco-equiv`` ran in the same clone and build
 folder for each revision (eqcheck on the routed netlist against the
 patched RTL):
