@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks density density-bad images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -347,6 +347,33 @@ eco3-masks: $(B)/final/$(DESIGN_NAME).gds $(B)/eco3/final/$(DESIGN_NAME).gds
 	klayout -zz -r flow/mask_diff.py -rd a=$(B)/final/$(DESIGN_NAME).gds -rd b=$(B)/eco3/final/$(DESIGN_NAME).gds \
 	  -rd out=$(B)/eco3/final/mask_diff.txt
 
+# Metal density by the kit's own deck, which wants at least 40% of the
+# outline clear on li1 to met4 and 24% on met5. The sign-off command does not
+# check density. density-bad runs it on a planted square with 80% met1.
+DENSITY_DECK = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+DENSITY_GDS ?= $(B)/final/$(DESIGN_NAME).gds
+DENSITY_DIR  = $(abspath $(dir $(DENSITY_GDS))density)
+
+# The deck reads a relative report path from the GDS's folder, and KLayout
+# exits with 0 when it cannot write the report, so the report's absence
+# stops the step after it.
+density: $(DENSITY_GDS)
+	@mkdir -p $(DENSITY_DIR)
+	rm -f $(DENSITY_DIR)/density.lyrdb
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(DENSITY_GDS)) -rd top_cell=$(DESIGN_NAME) -rd report=$(DENSITY_DIR)/density.lyrdb \
+	  > $(DENSITY_DIR)/density.log 2>&1 || { tail -20 $(DENSITY_DIR)/density.log; exit 1; }
+	python3 flow/density_report.py $(DENSITY_DIR)/density.log $(DENSITY_DIR)/density.lyrdb > $(DENSITY_DIR)/summary.txt; \
+	  status=$$?; cat $(DENSITY_DIR)/summary.txt; exit $$status
+
+density-bad:
+	@mkdir -p $(B)/density_bad
+	klayout -zz -r flow/density_planted.py -rd name=$(DESIGN_NAME) -rd out=$(B)/density_bad/planted.gds
+	@if $(MAKE) --no-print-directory density DENSITY_GDS=$(B)/density_bad/planted.gds > $(B)/density_bad/check.log 2>&1; then \
+	  cat $(B)/density_bad/check.log; echo "density-bad: the planted square passed"; exit 1; fi
+	@grep -q "^density: 1 markers" $(B)/density_bad/check.log || { cat $(B)/density_bad/check.log; echo "density-bad: no marker"; exit 1; }
+	@grep "^m1 " $(B)/density_bad/check.log
+	@echo "density-bad: the planted square failed with one marker"
+
 images: export STAGE_INPUT = $(B)/dplace/$(DESIGN_NAME).def
 images: export STAGE_DIR = $(B)/images
 images: place
@@ -492,3 +519,4 @@ ci: model-test
 	$(MAKE) eco3-bench
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
+	$(MAKE) density-bad

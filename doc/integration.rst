@@ -182,12 +182,28 @@ Metal fill and density
 ----------------------
 
 The block's rows hold fill cells, and nothing else is filled. No metal
-fill is drawn on li1 or met1 to met4, and the block's density has never
-been checked, since the sign-off configuration has no density check.
-The chip's metal fill and density check must therefore cover the whole
-block, the SRAMs included, which the block's DRC took as black boxes.
-The LEF blocks every layer over the whole block, so fill must be placed
-on the merged GDS.
+fill is drawn on li1 or met1 to met4. The sign-off command does not check
+density, so ``make density`` runs the kit's density deck on the block's
+GDS, the SRAMs' own layout included. The deck wants at least 40% of the
+outline clear of each layer from li1 to met4, and 24% of met5, and the
+block leaves far more:
+
+=====  ========  ==========
+layer  density   clear area
+=====  ========  ==========
+li1    16.4%     0.836
+met1   24.3%     0.757
+met2   11.7%     0.883
+met3   9.7%      0.903
+met4   8.1%      0.919
+met5   11.7%     0.883
+=====  ========  ==========
+
+These are revision 0's figures on release 1.1's GDS (run density), and
+revisions 1 to 3 differ by 0.1 point at most. The deck judges the whole
+outline only, with no window and no minimum density, so the chip's fill
+and its own density rules must still cover the block. The LEF blocks every layer over the whole block, so fill
+must be placed on the merged GDS.
 
 SRAM timing views
 -----------------

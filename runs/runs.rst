@@ -270,3 +270,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.826, 0.826, 0.828, 0.826 (placed cells)
      - 46.05% starting (floorplan check)
+   * - density (density.rst)
+     - 2026-12-23
+     - the kit's density deck on release_1_1's GDS of revisions 0 to 3: no marker, at most 24.3% (met1)
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - 0 density markers
+     - as release_1_1
+     - as release_1_1
