@@ -73,9 +73,9 @@ field on clk_fabric to u_csr.rsp_rdata[6], under its maximum delay of one
 core period. In revision 3 it runs through net21272 of the index tree,
 which a spare gate taps and which was routed again whole. The slew at
 that net's driver (rebuffer21280, buf_2) rises from 0.36 to 0.70 ns, and
-the path loses 0.46 ns against revision 0 while keeping 1.19 ns. Revision 3's frozen items are the base
-layers, clock trees, ports, pins, pin order, outline, via4 and met5, each
-with 0 changes.
+the path loses 0.46 ns against revision 0 while keeping 1.19 ns.
+Revision 3's frozen items are the base layers, clock trees, ports, pins,
+pin order, outline, via4 and met5, each with 0 changes.
 
 The own checks' clock report gives clk_core 4.269 / 4.533 / 0.649 ns
 (mean, latest, skew) at ss and 1.654 / 1.722 / 0.208 ns at ff on
@@ -84,9 +84,9 @@ revision 3's extraction, and 4.270 / 4.546 / 0.662 and 1.654 / 1.728 /
 reads the finish stage's own extraction (4.131 / 4.353 / 0.547 ns at ss),
 which the integration notes explain.
 
-Revision 3's metal-only stage in this run bound the same 15 spares and
-wrote the same checks and new-path report as in run eco3, word for word:
-0 cells added, 0 antenna violations, 0 routing rule markers, and the new
+Revision 3's metal-only stage in this run wrote the same spare map,
+checks and new-path report as the working checkout's build, with no line
+different, and the figures of run eco3: 15 spares bound, 0 cells added, 0 antenna violations, 0 routing rule markers, and the new
 paths at least +3.049 ns of setup at ss (to rsp_error) and +0.477 ns of
 hold at ff (to rsp_rdata[1]). The mask comparison of a later commit
 (``make eco3-masks``) ran on this run's GDS streams of revisions 0 and 3
@@ -123,7 +123,8 @@ Not covered
 - The SRAM has only a typical 25 C view, so SRAM paths, power and IR
   drop are estimates (run sram_margin, not repeated here).
 - Metal density is not checked by the sign-off command ("density was not
-  checked"), and the block has no metal fill.
+  checked"), and the block has no metal fill. The kit's density deck ran
+  on this run's GDS streams after the tag (run density).
 - Nets with a non-default rule (the clock trees) are held to the LEF's
   spacing at sign-off, not to the rule's double spacing.
 - ECO 2 alone on revision 0 has tested sources but no layout, and
