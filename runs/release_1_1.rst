@@ -94,8 +94,8 @@ and found them equal on every layer up to li1 and on via4 and met5 (run
 eco3, section Masks).
 
 After make signoff, ``make eco-equiv`` ran in the same clone and build
-folder for each revision (eqcheck on the routed netlist against the
-patched RTL):
+folder for each revision (the equivalence checker on the routed netlist
+against the patched RTL):
 
 ==========  ==========  ==========
 revision    verdict     duration
@@ -105,13 +105,11 @@ revision    verdict     duration
 2           EQUIVALENT  14 s
 ==========  ==========  ==========
 
-Each verdict holds scan_en at 0 and leaves an X of the RTL free. The
-proof of revision 3 drops its 462,951 fill and tap cells and lets off its
-54 antenna diodes, which only load a net::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-    ... golden_x: dont_care ...
+Each proof holds scan_en at 0, leaves an X of the RTL free and does not
+pair registers one to one. The proof of revision 3 drops its 462,951
+fill and tap cells and lets off its 54 antenna diodes, which only load a
+net. The checker's verdict lines stand in the tools' notes (section
+Equivalence verdicts of release 1.1).
 
 Not covered
 -----------

@@ -262,7 +262,7 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - as revision 0
    * - release_1_1 (release_1_1.rst)
      - 2026-12-22
-     - release 1.1: make signoff from a clean checkout of cc382af without --record: SIGNOFF PASS for revisions 0 to 3, record check passes on all four, own checks pass; eqcheck equivalent for revisions 1 to 3
+     - release 1.1: make signoff from a clean checkout of cc382af without --record: SIGNOFF PASS for revisions 0 to 3, record check passes on all four, own checks pass; revisions 1 to 3 proved equivalent to their RTL
      - +0.674 (rev. 0), +0.215 (rev. 1 and 2), +0.675 (rev. 3)
      - +4.160 (sign-off's report, all four)
      - +0.115 (ff)
