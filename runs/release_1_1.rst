@@ -111,6 +111,13 @@ fill and tap cells and lets off its 54 antenna diodes, which only load a
 net. The checker's verdict lines stand in the tools' notes (section
 Equivalence verdicts of release 1.1).
 
+``make sram-margin`` also ran on the same build, on the finish stage's
+SPEF and on the sign-off command's slow SPEF of revision 0, and gave run
+sram_margin's figures to the last digit shown there: worst read slack
++4.477 and +4.520 ns at the SDC's derate, the last passing derate 10.529
+and 10.454, and a macro read time of 5.00 and 5.05 ns from the falling
+edge, with dout1[31] of g_mem[4] the limit in both.
+
 Not covered
 -----------
 
@@ -119,7 +126,7 @@ Not covered
 - One mutant survives in each configuration (bit 1 of lane 2's
   next-block index in jd_seq).
 - The SRAM has only a typical 25 C view, so SRAM paths, power and IR
-  drop are estimates (run sram_margin, not repeated here).
+  drop are estimates.
 - Metal density is not checked by the sign-off command ("density was not
   checked"), and the block has no metal fill. The kit's density deck ran
   on this run's GDS streams after the tag (run density).
