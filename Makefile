@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks density density-bad images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -297,13 +297,15 @@ signoff: gds views check-floorplan $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVIS
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/final || status=1; \
+	$(MAKE) ndr-spacing || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) eco-checks REVISION=$$revision || status=1; \
 	done; \
 	echo "signoff: own checks and sign-off command, exit $$status"; exit $$status
 
 # The project's own checks on a revision: scan shift with its chain lengths,
-# four states on its RTL and the clock report on its database.
+# four states on its RTL, the clock report on its database and the clock
+# trees' rule spacing on its DEF.
 eco-checks:
 	@status=0; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/$(REVISION)/final/$(DESIGN_NAME).v \
@@ -311,6 +313,7 @@ eco-checks:
 	$(MAKE) four-state FOUR_STATE_SOURCE=$(B)/$(REVISION)/src CHECKS=$(B)/$(REVISION)/checks || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(B)/$(REVISION)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/$(REVISION)/final \
 	  CHECKS=$(B)/$(REVISION)/checks || status=1; \
+	$(MAKE) ndr-spacing NDR_DEF=$(B)/$(REVISION)/final/$(DESIGN_NAME).def || status=1; \
 	exit $$status
 
 # CHECKS AND VIEWS
@@ -346,6 +349,25 @@ sram-margin:
 eco3-masks: $(B)/final/$(DESIGN_NAME).gds $(B)/eco3/final/$(DESIGN_NAME).gds
 	klayout -zz -r flow/mask_diff.py -rd a=$(B)/final/$(DESIGN_NAME).gds -rd b=$(B)/eco3/final/$(DESIGN_NAME).gds \
 	  -rd out=$(B)/eco3/final/mask_diff.txt
+
+# Spacing of the clock trees' non-default rule on the routed DEF, which the
+# sign-off command holds to the LEF's spacing only. It fails on another
+# net nearer than the rule outside the segments that the router tapered at
+# pins. ndr-spacing-bad runs it on a copy of the DEF without the taper marks.
+NDR_DEF ?= $(B)/final/$(DESIGN_NAME).def
+
+ndr-spacing: $(NDR_DEF)
+	klayout -zz -r flow/ndr_spacing.py -rd def_file=$(NDR_DEF) -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd out=$(basename $(NDR_DEF))_ndr_spacing.txt \
+	  > $(basename $(NDR_DEF))_ndr_spacing.log 2>&1; status=$$?; grep -v "^Warning" $(basename $(NDR_DEF))_ndr_spacing.log; exit $$status
+
+ndr-spacing-bad: $(B)/final/$(DESIGN_NAME).def
+	@mkdir -p $(B)/ndr_bad
+	sed 's/ TAPER / /' $(B)/final/$(DESIGN_NAME).def > $(B)/ndr_bad/$(DESIGN_NAME).def
+	@if $(MAKE) --no-print-directory ndr-spacing NDR_DEF=$(B)/ndr_bad/$(DESIGN_NAME).def > $(B)/ndr_bad/check.log 2>&1; then \
+	  cat $(B)/ndr_bad/check.log; echo "ndr-spacing-bad: the DEF without taper marks passed"; exit 1; fi
+	@grep "^ndr spacing:" $(B)/ndr_bad/check.log
+	@echo "ndr-spacing-bad: the DEF without taper marks failed"
 
 # Metal density by the kit's own deck, which wants at least 40% of the
 # outline clear on li1 to met4 and 24% on met5. The sign-off command does not

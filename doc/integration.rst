@@ -128,6 +128,14 @@ clk_fabric  ff      119     0.428  0.437  0.447  0.020
   lower (4.131 and 1.561 ns for clk_core), because the router's extractor
   gives the clock nets less capacitance than the sign-off command's. The
   figures above are the ones to balance against.
+- The 31 upper nets of the two clock trees carry the tree builder's
+  non-default rule (spacing 0.40, 0.64, 0.705 and 1.24 um on met1 to
+  met4). The sign-off command holds them to the LEF's spacing only, so
+  ``make ndr-spacing`` checks the rule on the routed DEF against other
+  nets' wires, pins and vias. No other net comes nearer than the rule in
+  any revision, except at 14 places on segments that the router tapered
+  to the default rule where the tree meets a pin, which keep 0.20 to
+  0.67 um (run ndr_spacing).
 
 Pin sides
 ---------

@@ -131,6 +131,7 @@ Not covered
   checked"), and the block has no metal fill. The kit's density deck ran
   on this run's GDS streams after the tag (run density).
 - Nets with a non-default rule (the clock trees) are held to the LEF's
-  spacing at sign-off, not to the rule's double spacing.
+  spacing at sign-off, not to the rule's. The rule's spacing was checked
+  on this run's DEFs after the tag (run ndr_spacing).
 - ECO 2 alone on revision 0 has tested sources but no layout, and
   revision 3's change is not carried into revisions 1 and 2.

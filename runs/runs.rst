@@ -280,3 +280,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 density markers
      - as release_1_1
      - as release_1_1
+   * - ndr_spacing (ndr_spacing.rst)
+     - 2026-12-23
+     - the clock trees' rule spacing on release_1_1's routed DEF of revisions 0 to 3: no place nearer than the rule outside 14 tapered segments
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - as release_1_1
+     - 0 rule spacing places
+     - as release_1_1
+     - as release_1_1
