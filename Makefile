@@ -80,7 +80,7 @@ finish:    $(B)/final/$(DESIGN_NAME).odb
 gds: $(B)/final/$(DESIGN_NAME).gds
 
 $(B)/final/gds.sha: $(B)/final/$(DESIGN_NAME).odb FORCE
-	$(call hash, sha256sum $(B)/final/$(DESIGN_NAME).def flow/gds.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
+	$(call hash, sha256sum $(B)/final/$(DESIGN_NAME).def flow/gds.py flow/def_reader.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
 
 $(B)/final/$(DESIGN_NAME).gds: $(B)/final/gds.sha
 	$(GDS_MERGE) -rd def_file=$(B)/final/$(DESIGN_NAME).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
@@ -194,7 +194,7 @@ endef
 # revision_outputs NAME: its GDS and hand-off views
 define revision_outputs
 $(B)/$(1)/final/gds.sha: $(B)/$(1)/final/$(DESIGN_NAME).odb FORCE
-	$$(call hash, sha256sum $(B)/$(1)/final/$(DESIGN_NAME).def flow/gds.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
+	$$(call hash, sha256sum $(B)/$(1)/final/$(DESIGN_NAME).def flow/gds.py flow/def_reader.py $(KLAYOUT_TECH) $(SC_GDS) $(SRAM_GDS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF))
 
 $(B)/$(1)/final/$(DESIGN_NAME).gds: $(B)/$(1)/final/gds.sha
 	$(GDS_MERGE) -rd def_file=$(B)/$(1)/final/$(DESIGN_NAME).def -rd out=$$@ -rd tech=$(KLAYOUT_TECH) \

@@ -5,22 +5,13 @@ import os
 import sys
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_reader import read_def
+
 # READ
-technology = pya.Technology()
-technology.load(tech)
-options = technology.load_layout_options
-lefdef = options.lefdef_config
-# Relative paths would count from the DEF's folder.
-lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
-lefdef.read_lef_with_def = False
-lefdef.macro_layout_files = [os.path.abspath(path) for path in gds.split()]
 # The SRAM's LEF has no FOREIGN statement, so every macro is taken from the
 # GDS files by its own name, never drawn from its LEF abstract.
-lefdef.macro_resolution_mode = 2
-options.lefdef_config = lefdef
-
-layout = pya.Layout()
-layout.read(def_file, options)
+layout = read_def(def_file, tech, lefs, macro_layouts=gds.split(), macro_mode=2)
 top = layout.top_cell()
 
 # MISSING LAYOUTS

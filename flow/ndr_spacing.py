@@ -3,18 +3,11 @@ import re
 import sys
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_reader import read_def
+
 # READ
-technology = pya.Technology()
-technology.load(tech)
-options = technology.load_layout_options
-lefdef = options.lefdef_config
-lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
-lefdef.read_lef_with_def = False
-lefdef.net_property_name = "net"
-lefdef.macro_resolution_mode = 1
-options.lefdef_config = lefdef
-layout = pya.Layout()
-layout.read(def_file, options)
+layout = read_def(def_file, tech, lefs, net_property="net")
 top = layout.top_cell()
 
 # RULE AND ITS NETS
