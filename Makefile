@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin clock-baseline eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -343,6 +343,48 @@ sram-margin:
 	@mkdir -p $(SRAM_MARGIN_DIR)
 	$(call pnr_run,flow/sram_margin.tcl,$(SRAM_MARGIN_DIR)/sram_margin.log)
 	@cat $(SRAM_MARGIN_DIR)/summary.txt
+
+# Figures of the clock trees of one layout, to set a new tree beside the
+# released one: tree cells, arrivals at the flops, SRAMs and clock gates at
+# each corner, the clock group's power with sign-off's activity, the hold
+# buffers and the SRAM read margin. Each corner is timed in a session of its
+# own, since corners loaded together mix their latencies. A stage database
+# before extraction takes CLOCK_BASELINE_PARASITICS=placement or
+# global_routing, and its figures are estimates. CLOCK_BASELINE_NAME keeps
+# the reports of several layouts apart. It builds nothing.
+CLOCK_BASELINE_NAME        ?= release
+CLOCK_BASELINE_DB          ?= $(B)/final/$(DESIGN_NAME).odb
+CLOCK_BASELINE_SIGNOFF     ?= build/signoff/$(DESIGN_NAME)
+CLOCK_BASELINE_PARASITICS  ?= spef
+CLOCK_BASELINE_SPEF_DIR    ?= $(CLOCK_BASELINE_SIGNOFF)/parasitics
+CLOCK_BASELINE_ACTIVITY    ?= $(CLOCK_BASELINE_SIGNOFF)/activity/activity.tcl
+CLOCK_BASELINE_CORNERS      = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_BASELINE_POWER_CORNER = tt_025C_1v80
+CLOCK_BASELINE_DIR          = $(B)/clock_baseline/$(CLOCK_BASELINE_NAME)
+
+clock-baseline: export STAGE_INPUT = $(CLOCK_BASELINE_DB)
+clock-baseline: export STAGE_DIR = $(CLOCK_BASELINE_DIR)
+clock-baseline: export CLOCK_BASELINE_PARASITICS := $(CLOCK_BASELINE_PARASITICS)
+clock-baseline: export CLOCK_BASELINE_ACTIVITY := $(CLOCK_BASELINE_ACTIVITY)
+clock-baseline: export CLOCK_BASELINE_POWER_CORNER := $(CLOCK_BASELINE_POWER_CORNER)
+clock-baseline:
+	@test -f $(CLOCK_BASELINE_DB) || { echo "clock-baseline: no database $(CLOCK_BASELINE_DB)"; exit 1; }
+	@mkdir -p $(CLOCK_BASELINE_DIR)
+	@rm -rf $(CLOCK_BASELINE_DIR)/*.txt $(CLOCK_BASELINE_DIR)/sram_margin
+	@for corner in $(CLOCK_BASELINE_CORNERS); do \
+	  echo "clock-baseline: $$corner"; \
+	  CLOCK_BASELINE_CORNER=$$corner CLOCK_BASELINE_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$$corner.lib \
+	  CLOCK_BASELINE_SPEF=$(if $(filter spef,$(CLOCK_BASELINE_PARASITICS)),$(CLOCK_BASELINE_SPEF_DIR)/$$corner.spef) \
+	  $(call pnr_run,flow/clock_baseline.tcl,$(CLOCK_BASELINE_DIR)/$$corner.log); \
+	done
+	@if [ "$(CLOCK_BASELINE_PARASITICS)" = spef ]; then \
+	  echo "clock-baseline: SRAM read margin"; \
+	  STAGE_DIR=$(CLOCK_BASELINE_DIR)/sram_margin SRAM_MARGIN_SPEF=$(CLOCK_BASELINE_SPEF_DIR)/ss_100C_1v60.spef \
+	  $(call pnr_run,flow/sram_margin.tcl,$(CLOCK_BASELINE_DIR)/sram_margin.log); \
+	fi
+	@tclsh flow/clock_baseline_report.tcl $(CLOCK_BASELINE_DIR) $(CLOCK_BASELINE_POWER_CORNER) $(CLOCK_BASELINE_CORNERS) \
+	  > $(CLOCK_BASELINE_DIR)/report.txt || { rm -f $(CLOCK_BASELINE_DIR)/report.txt; exit 1; }
+	@cat $(CLOCK_BASELINE_DIR)/report.txt
 
 # Masks that revision 3 shares with revision 0: the XOR of their GDS streams
 # on each drawing layer. It takes about nine minutes on one core.
