@@ -63,7 +63,7 @@ $(eval $(call stage,power,$(B)/floorplan/$(DESIGN_NAME).odb,flow/power.tcl,$(POW
 $(eval $(call stage,gplace,$(B)/power/$(DESIGN_NAME).odb,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(GPLACE_VARS)))
 $(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,$(DPLACE_VARS)))
 
-$(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl $(AFTER_TREE),$(CTS_VARS)))
+$(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl flow/clock_schedule.tcl $(AFTER_TREE),$(CTS_VARS)))
 $(eval $(call stage,route,$(B)/cts/$(DESIGN_NAME).odb,flow/route.tcl $(AFTER_TREE),$(ROUTE_VARS)))
 $(eval $(call stage,final,$(B)/route/$(DESIGN_NAME).odb,flow/finish.tcl flow/npc_pairs.tcl flow/npc_pairs.py flow/database.tcl $(SC_GDS) $(AFTER_TREE),$(FINISH_VARS)))
 

@@ -88,9 +88,24 @@ foreach {name root pins} [list reset $reset_root [dict get $reset_trees $reset_r
     puts "$name: [llength $pins] pins on net [$root getName], $removed placement buffers and inverters removed"
 }
 
+# SRAM CLOCK PINS
+# The macros' clock pins leave clk_core while the register tree is built,
+# and get a trunk of their own that clocks them well ahead of the flops.
+source flow/clock_schedule.tcl
+set sram_pins [sram_clock_pins]
+foreach iterm $sram_pins { $iterm disconnect }
+
 # CLOCK TREES
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_slew $::env(CTS_LEAF_SLEW)
+
+# SRAM TRUNK
+set port_net [[$block findBTerm clk_core] getNet]
+set register_root [lindex [$port_net getITerms] 0]
+set sram_leaves [build_sram_trunk $port_net $sram_pins]
+global_connect
+clock_tree_synthesis -clk_nets $sram_leaves
 
 # RESET AND SCAN ENABLE TREES
 # Both nets settle over a whole cycle, so their leaves aim at a slower edge
@@ -106,6 +121,13 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # TIMING BEHIND THE TREE
 source flow/modes.tcl
+estimate_parasitics -placement
+
+# CLOCK SCHEDULE
+# The register tree waits behind a delay line until every read path leaves
+# the SRAM its read time.
+delay_register_tree $port_net $register_root {*}$::env(DELAY_CELLS) $::env(READ_TIME_AIM) slow
+global_connect
 estimate_parasitics -placement
 tee -file $::env(STAGE_DIR)/before_repair.txt [list report_worst_slack -max]
 tee -file $::env(STAGE_DIR)/before_repair.txt -append [list report_worst_slack -min]
