@@ -8,7 +8,7 @@ NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
 AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
 
-.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image congestion ir sram-margin clock-baseline eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
+.PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image clock-image congestion ir sram-margin clock-baseline eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -94,6 +94,16 @@ layout-image: export STAGE_DIR = $(B)/final
 layout-image: export IMAGE_WIDTH = 1000
 layout-image: finish
 	$(call view_run,flow/layout_image.tcl,$(B)/final/layout_image.log)
+
+# CLOCK TREE PICTURE
+# The clk_core tree over any routed DEF, written next to it
+CLOCK_IMAGE_DEF ?= $(B)/final/$(DESIGN_NAME).def
+
+clock-image: export STAGE_INPUT = $(CLOCK_IMAGE_DEF)
+clock-image: export STAGE_DIR = $(patsubst %/,%,$(dir $(CLOCK_IMAGE_DEF)))
+clock-image: export IMAGE_WIDTH = 1600
+clock-image: $(CLOCK_IMAGE_DEF)
+	$(call view_run,flow/clock_image.tcl,$(STAGE_DIR)/clock_image.log)
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session that has loaded that
