@@ -10,6 +10,9 @@ SIGNOFF    = signoff
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Options of the router's own that the layout scripts take through procedures
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # synth_run OUTDIR: synthesis of the RTL into OUTDIR
 define synth_run
 	$(SYNTH) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
@@ -48,3 +51,7 @@ sim_run = $(SIM) sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescal
 # The router's warning for pins that fixed wires leave no access to. The
 # metal-only stage stops on it, since such a pin may stay unconnected.
 PNR_WALLED_IN = DRT-9911
+
+# shut_in LOG: the instances whose pins the router found no access to at all,
+# which it reports as an error and stops on
+shut_in = sed -n 's/.*\[ERROR DRT-0073\] No access point for \([^/]*\)\/.*/\1/p' $(1) | sort -u
