@@ -6,7 +6,7 @@ include tools/tools.mk
 
 NETLIST   = $(B)/synth/$(DESIGN_NAME).v
 FLOW_LIB  = flow/setup.tcl flow/save.tcl
-AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(SHIFT_SDC_FILE)
+AFTER_TREE = flow/modes.tcl flow/reports.tcl flow/extract.tcl $(PNR_HOOKS) $(SHIFT_SDC_FILE)
 
 .PHONY: all synth floorplan power gplace place cts route finish gds views signoff layout-image clock-image congestion ir sram-margin clock-baseline eco3-masks ndr-spacing ndr-spacing-bad density density-bad images \
         equiv early ci-checks check-floorplan check-floorplan-bad ci-flow clean FORCE
@@ -61,7 +61,7 @@ endef
 $(eval $(call stage,floorplan,$(NETLIST),flow/floorplan.tcl flow/scan_swap.tcl,$(FLOORPLAN_VARS)))
 $(eval $(call stage,power,$(B)/floorplan/$(DESIGN_NAME).odb,flow/power.tcl,$(POWER_VARS)))
 $(eval $(call stage,gplace,$(B)/power/$(DESIGN_NAME).odb,flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(GPLACE_VARS)))
-$(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl,$(DPLACE_VARS)))
+$(eval $(call stage,dplace,$(B)/gplace/$(DESIGN_NAME).odb,flow/detail_place.tcl $(PNR_HOOKS),$(DPLACE_VARS)))
 
 $(eval $(call stage,cts,$(B)/dplace/$(DESIGN_NAME).odb,flow/cts.tcl flow/clock_schedule.tcl $(AFTER_TREE),$(CTS_VARS)))
 $(eval $(call stage,route,$(B)/cts/$(DESIGN_NAME).odb,flow/route.tcl $(AFTER_TREE),$(ROUTE_VARS)))
@@ -145,8 +145,10 @@ eco3_START    = $(B)/final
 eco3_CHAINS   = $(B)/gplace/scan_chains.txt
 eco3_LOGIC    = eco/eco3_spares.v
 eco3_UNIT     = u_csr
-# Held met1 wires on both sides of its input pins leave one track, which
-# cannot take two nets.
+# Spares that the change must not take. On release 1.1's base, held met1
+# wires on both sides of spare_2_4's input pins left one track, which cannot
+# take two nets. Held wires can also shut in a spare's pin on a new base, and
+# each such spare is avoided by a further attempt.
 eco3_AVOID    = spare_2_4
 ECO_VARS      = ECO_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN DIODE_CELL ANTENNA_RATIO_MARGIN FILL_CELLS ROUTE_SEED PNR_THREADS \
                 RCX_RULES_slow RCX_RULES_fast VIA_RESISTANCE EXTRACTOR ECO_IGNORED
@@ -252,15 +254,22 @@ $(SPARE_DIR)/inputs.sha: $(eco3_START)/$(DESIGN_NAME).odb FORCE
 
 $(SPARE_DIR)/$(DESIGN_NAME).odb: export STAGE_DIR = $(SPARE_DIR)
 $(SPARE_DIR)/$(DESIGN_NAME).odb: $(SPARE_DIR)/inputs.sha
-	python3 flow/spare_eco.py --logic $(eco3_LOGIC) --netlist $(eco3_START)/$(DESIGN_NAME).v --def $(eco3_START)/$(DESIGN_NAME).def \
-	  --liberty $(SLOW_LIB) $(SRAM_LIB) --spare-record $(B)/gplace/spares.txt --unit $(eco3_UNIT) --avoid $(eco3_AVOID) --prefix eco3_ \
-	  --out $(SPARE_DIR)/patch.tcl --report $(SPARE_DIR)/spare_map.txt
-	@head -2 $(SPARE_DIR)/spare_map.txt
 	cp $(eco3_CHAINS) $(SPARE_DIR)/scan_chains.txt
-	STAGE_INPUT=$(eco3_START)/$(DESIGN_NAME).odb $(call pnr_run,flow/spare_eco.tcl,$(SPARE_DIR)/spare_eco.log)
-	python3 flow/spare_hold.py hold --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
-	  --tech-lef $(TECH_LEF) --out $(SPARE_DIR)/held.def
-	$(call pnr_run,flow/spare_route.tcl,$(SPARE_DIR)/spare_route.log)
+	@avoid="$(eco3_AVOID)"; routed=0; for attempt in 1 2 3 4 5 6; do \
+	  python3 flow/spare_eco.py --logic $(eco3_LOGIC) --netlist $(eco3_START)/$(DESIGN_NAME).v --def $(eco3_START)/$(DESIGN_NAME).def \
+	    --liberty $(SLOW_LIB) $(SRAM_LIB) --spare-record $(B)/gplace/spares.txt --unit $(eco3_UNIT) --avoid $$avoid --prefix eco3_ \
+	    --out $(SPARE_DIR)/patch.tcl --report $(SPARE_DIR)/spare_map.txt || exit 1; \
+	  head -2 $(SPARE_DIR)/spare_map.txt; \
+	  STAGE_INPUT=$(eco3_START)/$(DESIGN_NAME).odb $(call pnr_run,flow/spare_eco.tcl,$(SPARE_DIR)/spare_eco.log); \
+	  python3 flow/spare_hold.py hold --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
+	    --tech-lef $(TECH_LEF) --out $(SPARE_DIR)/held.def || exit 1; \
+	  if $(PNR) -exit flow/spare_route.tcl > $(SPARE_DIR)/spare_route.log 2>&1; then routed=1; break; fi; \
+	  shut="$$($(call shut_in,$(SPARE_DIR)/spare_route.log))"; \
+	  test -n "$$shut" || { tail -40 $(SPARE_DIR)/spare_route.log; exit 1; }; \
+	  echo "spare eco: held wires leave no access to $$shut, which the next attempt avoids"; \
+	  avoid="$$avoid $$shut"; \
+	done; \
+	test $$routed = 1 || { echo "spare eco: no attempt routed"; exit 1; }
 	@if grep -q "$(PNR_WALLED_IN)" $(SPARE_DIR)/spare_route.log; then \
 	  grep "$(PNR_WALLED_IN)" $(SPARE_DIR)/spare_route.log; echo "spare eco: pins of changed nets are walled in"; exit 1; fi
 	python3 flow/spare_hold.py splice --patched $(SPARE_DIR)/patched.def --changed $(SPARE_DIR)/nets_changed.txt \
@@ -296,6 +305,9 @@ SIGNOFF_ARGS ?=
 
 SIGNOFF_CONFIGS = $(DESIGN_NAME) $(addprefix $(DESIGN_NAME)_,$(ECO_REVISIONS))
 
+# The clock report reads the wires that sign-off extracted for each design.
+signoff_spefs = CLOCK_SPEF_SLOW=build/signoff/$(1)/parasitics/ss_100C_1v60.spef CLOCK_SPEF_FAST=build/signoff/$(1)/parasitics/ff_n40C_1v95.spef
+
 # The sign-off command runs on revision 0 and the revisions one after another.
 # Two at once on this 47 GB machine lost the routing rules check of one of
 # them to the memory limit.
@@ -306,7 +318,7 @@ signoff: gds views check-floorplan $(ECO_REVISIONS) $(addsuffix -gds,$(ECO_REVIS
 	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/final/$(DESIGN_NAME).v || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/final || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(B)/final/$(DESIGN_NAME).odb $(call signoff_spefs,$(DESIGN_NAME)) || status=1; \
 	$(MAKE) ndr-spacing || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) eco-checks REVISION=$$revision || status=1; \
@@ -321,7 +333,7 @@ eco-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/$(REVISION)/final/$(DESIGN_NAME).v \
 	  SCAN_CHAIN_REPORT=$(B)/$(REVISION)/final/scan_chains.txt CHECKS=$(B)/$(REVISION)/checks || status=1; \
 	$(MAKE) four-state FOUR_STATE_SOURCE=$(B)/$(REVISION)/src CHECKS=$(B)/$(REVISION)/checks || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(B)/$(REVISION)/final/$(DESIGN_NAME).odb CLOCK_SPEF_DIR=$(B)/$(REVISION)/final \
+	$(MAKE) clock-report CLOCK_DB=$(B)/$(REVISION)/final/$(DESIGN_NAME).odb $(call signoff_spefs,$(DESIGN_NAME)_$(REVISION)) \
 	  CHECKS=$(B)/$(REVISION)/checks || status=1; \
 	$(MAKE) ndr-spacing NDR_DEF=$(B)/$(REVISION)/final/$(DESIGN_NAME).def || status=1; \
 	exit $$status
@@ -554,10 +566,14 @@ four-state-bad:
 clock-report: export STAGE_INPUT = $(CLOCK_DB)
 clock-report: export STAGE_DIR = $(CHECKS)/clock
 clock-report: export CLOCK_SPEF_DIR ?=
+clock-report: export CLOCK_SPEF_SLOW ?=
+clock-report: export CLOCK_SPEF_FAST ?=
 clock-report:
 	@test -f $(CLOCK_DB) || { echo "clock-report: no database $(CLOCK_DB)"; exit 1; }
 	@test -z "$(CLOCK_SPEF_DIR)" || test -f $(CLOCK_SPEF_DIR)/max.spef -a -f $(CLOCK_SPEF_DIR)/min.spef \
 	  || { echo "clock-report: no max.spef and min.spef in $(CLOCK_SPEF_DIR)"; exit 1; }
+	@test -z "$(CLOCK_SPEF_SLOW)$(CLOCK_SPEF_FAST)" || test -f "$(CLOCK_SPEF_SLOW)" -a -f "$(CLOCK_SPEF_FAST)" \
+	  || { echo "clock-report: no SPEF $(CLOCK_SPEF_SLOW) and $(CLOCK_SPEF_FAST)"; exit 1; }
 	@mkdir -p $(CHECKS)/clock
 	@$(PNR) -exit scripts/clock_report.tcl > $(CHECKS)/clock/clock_report.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/clock/clock_report.txt 2>/dev/null || tail -20 $(CHECKS)/clock/clock_report.log; exit $$status

@@ -28,9 +28,16 @@ setup time for the capturing scan flop, a read time R of 7.9 ns needs
 
     0.95 L_f - 1.05 L_s >= 2.59 ns
 
-At the tree we aim at R = 8.4 ns, which leaves 0.5 ns for routing and
-extraction. The aim is checked on every read path, not on a single pin,
-because the macros' loads and wires differ.
+L_s is the falling edge's latency, about 0.16 ns shorter than the rising
+edge's at ss, and the short wire from dout to the flop is left out. At the
+tree we aim at R = 8.4 ns, which leaves 0.5 ns for routing and extraction.
+The aim is checked on all 512 read paths, as each path's slack plus its
+macro part, because the macros' loads and wires differ.
+
+The family's 7.83 ns is a typical-process figure at 1.8 V and 100 C. Under
+the macro's 10% derate an arc of 7.83 ns would need 8.61 ns of read time,
+more than the 7.9 ns target, so the target covers the family's figure as it
+stands and not a slow view derated again.
 
 Costs of the offset
 -------------------
@@ -38,8 +45,9 @@ Costs of the offset
 =======================================  =========================================
 path                                     effect
 =======================================  =========================================
-into the SRAM inputs, setup at ss        loses about 1.05 L_f - 0.95 L_s, some
-                                         3.5 ns of release 1.1's +10.12 ns
+into the SRAM inputs, setup at ss        loses about 1.05 L_f - 0.95 L_s plus
+                                         the SRAM's faster edge, 4.9 ns of
+                                         release 1.1's +10.19 ns
 into the SRAM inputs, hold at ff         gains the offset (about 1.5 ns at ff)
 out of the SRAMs, hold at ff             checked from the falling edge against the
                                          rising edge before it, so half a period
@@ -48,7 +56,14 @@ scan shift                               the SRAMs are on no chain, and their
                                          inputs' flops are timed as in func mode
 port budgets                             count from the flops' mean arrival, so
                                          the budgets stay; the insertion delay
-                                         that an integrator sees grows
+                                         that an integrator sees grows by about
+                                         2.1 ns at ss, 1.1 ns at tt and 0.7 ns
+                                         at ff
+port inputs, hold at ff                  an input delay counts from a reference
+                                         pin and gets no common-path credit, so
+                                         the 5% derates apply across the delay
+                                         line; repair pads the few inputs that
+                                         need it
 =======================================  =========================================
 
 SRAM trunk
@@ -67,8 +82,10 @@ SRAM trunk
 - From each group driver the tree builder builds a small tree to the
   group's eight pins (the four clk1 pins lie at the group's corners,
   1.4 mm apart).
-- Trunk and group nets route on met3 and met4 like every clock net, and
-  take the tree's non-default rule (double spacing).
+- Every net of the trunk and of the group trees takes the tree's
+  non-default rule (double spacing). The router keeps clock nets to met3
+  and met4 where it can. In the middle of the die the trunk crosses the
+  standard-cell rows, since the channel ends at the SRAM groups.
 
 Expected latency at ss, placement estimate: 1.6 to 1.8 ns at the west group
 and 2.6 to 2.8 ns at the east group.
@@ -79,8 +96,8 @@ Register tree
 - The tree builder builds the tree of the flops and the six clock gates,
   with the SRAM pins taken off the clock net while it runs. Gated branches
   are balanced with the free ones by the builder.
-- Release 1.1's tree had 2,640 cells for 13,551 sinks, about 5 sinks per
-  leaf, at a leaf slew aim of 0.163 ns at ss. Clock-pin slew at the
+- Release 1.1's tree had 2,640 cells for 13,551 sinks, 2,149 of them
+  leaves with about 6 sinks each, at a leaf slew aim of 0.163 ns at ss. Clock-pin slew at the
   typical corner came to 0.104 ns against the 0.150 ns limit. We raise the
   leaf aim to 0.21 ns at ss (about 0.135 ns at the typical corner) and let
   a leaf drive up to 40 sinks within 200 um, so that the slew limit sizes

@@ -92,7 +92,7 @@ proc build_sram_trunk {port_net pins} {
     set index 0
     foreach stop $stops {
         lassign $stop x y
-        set inst [new_clock_cell clk_core_sram_trunk_$index sky130_fd_sc_hd__clkinv_16 $x $y $net]
+        set inst [new_clock_cell clk_core_sram_trunk_$index $::env(SRAM_TRUNK_CELL) $x $y $net]
         set net [output_net $inst]
         set inverted [expr {!$inverted}]
         incr index
@@ -116,14 +116,6 @@ proc build_sram_trunk {port_net pins} {
         lappend leaves [$output getName]
     }
 
-    # trunk nets keep the tree's rule for its upper levels
-    set rule [$block findNonDefaultRule CTS_NDR_0]
-    if {$rule eq "NULL"} { error "clock schedule: no non-default rule CTS_NDR_0 from the register tree" }
-    foreach inst [$block getInsts] {
-        if {[string match clk_core_sram_* [$inst getName]]} {
-            [output_net $inst] setNonDefaultRule $rule
-        }
-    }
     return $leaves
 }
 
@@ -133,8 +125,8 @@ proc build_sram_trunk {port_net pins} {
 # shortest of them is the read time that the clock schedule gives.
 proc shortest_read_time {scene} {
     set dout [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_NAME)" *] -filter "direction == output"]
-    set paths [find_timing_paths -path_delay max -through $dout -scenes $scene -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} { error "clock schedule: no read path" }
+    set paths [find_timing_paths -path_delay max -through $dout -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] != [llength $dout]} { error "clock schedule: [llength $paths] read paths for [llength $dout] read data pins" }
     set shortest ""
     foreach path $paths {
         set points [get_property $path points]
@@ -174,4 +166,47 @@ proc delay_register_tree {port_net register_root coarse fine step aim scene} {
         puts [format "clock schedule: %d delay cells, shortest read time %.3f ns" [llength $cells] $read]
     }
     return $cells
+}
+
+# TREE WALK
+# Clock tree cells on a net: buffers, inverters and clock gates, not the
+# registers and macros that end the tree.
+proc tree_cells_on {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} continue
+        lappend cells [$iterm getInst]
+    }
+    return $cells
+}
+
+proc clock_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# SRAM CLOCK NET RULE
+# Every net from the trunk's first inverter down to the SRAM pins takes the
+# tree's rule of double spacing, the group trees' leaves too.
+proc rule_sram_network {port_net rule_name} {
+    set rule [[ord::get_db_block] findNonDefaultRule $rule_name]
+    if {$rule eq "NULL"} { error "clock schedule: no non-default rule $rule_name" }
+    set nets {}
+    foreach inst [tree_cells_on $port_net] {
+        if {[string match clk_core_sram_* [$inst getName]]} { lappend nets [clock_output_net $inst] }
+    }
+    set count 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        $net setNonDefaultRule $rule
+        incr count
+        foreach inst [tree_cells_on $net] { lappend nets [clock_output_net $inst] }
+    }
+    return $count
 }

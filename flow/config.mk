@@ -120,10 +120,11 @@ export CTS_CLUSTER_DIAMETER = 200
 # SRAM trunk stages and the delay line ahead of the register tree: coarse
 # cell, fine cell, and the shortfall above which the coarse one is used.
 export SRAM_TRUNK_SPAN = 700
+export SRAM_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export DELAY_CELLS     = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4 0.9
 export READ_TIME_AIM   = 8.4
 CTS_VARS = CTS_SETUP_MARGIN CTS_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CONTROL_TREE_SLEW CTS_LEAF_SLEW CTS_CLUSTER_SIZE \
-           CTS_CLUSTER_DIAMETER SRAM_TRUNK_SPAN DELAY_CELLS READ_TIME_AIM
+           CTS_CLUSTER_DIAMETER SRAM_TRUNK_SPAN SRAM_TRUNK_CELL DELAY_CELLS READ_TIME_AIM
 
 # ROUTING
 # Capacity kept back on the lower layers for pin access and the router's own

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/save.tcl
+source $::env(PNR_HOOKS)
 
 # Root net of a distributed control signal, the buffers and inverters that
 # placement repair strung on it, and its load pins, traced back from those
@@ -98,7 +99,7 @@ foreach iterm $sram_pins { $iterm disconnect }
 # CLOCK TREES
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_slew $::env(CTS_LEAF_SLEW)
+    {*}[tree_slew_option $::env(CTS_LEAF_SLEW)]
 
 # SRAM TRUNK
 set port_net [[$block findBTerm clk_core] getNet]
@@ -106,13 +107,14 @@ set register_root [lindex [$port_net getITerms] 0]
 set sram_leaves [build_sram_trunk $port_net $sram_pins]
 global_connect
 clock_tree_synthesis -clk_nets $sram_leaves
+puts "clock schedule: [rule_sram_network $port_net CTS_NDR_0] nets from the trunk to the SRAM pins on the tree's rule"
 
 # RESET AND SCAN ENABLE TREES
 # Both nets settle over a whole cycle, so their leaves aim at a slower edge
 # than a clock's. At the clock's aim the scan enable alone took about 5,000
 # buffers.
 clock_tree_synthesis -clk_nets [list [$reset_root getName] [$scan_root getName]] -apply_ndr none \
-    -max_slew $::env(CONTROL_TREE_SLEW)
+    {*}[tree_slew_option $::env(CONTROL_TREE_SLEW)]
 
 # The control nets are live until the SDC is read again, so this repair
 # sees their trees and the wire from the port's buffer to each root.

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/save.tcl
+source $::env(PNR_HOOKS)
 
 # REPAIR
 # Slew, load and fanout first, the test inputs' nets too, then setup on the
@@ -29,7 +30,7 @@ foreach clock {clk_core clk_fabric} {
         -to [get_clocks $clock] -fields {slew cap fanout} > $reports/setup_$clock.txt
 }
 report_checks -path_delay min -group_path_count 10 -scenes fast > $reports/hold.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing_paths.tsv
+failing_paths_report $reports/failing_paths.tsv
 
 # SRAM port registers: how far each pin's register stands from the pin
 set record [open $reports/sram_pins.txt w]

@@ -1,3 +1,4 @@
+source $::env(PNR_HOOKS)
 set reports $::env(STAGE_DIR)
 report_design_area > $reports/area.txt
 with_control_nets_live {
@@ -14,7 +15,7 @@ foreach scene {fast shift_fast} {
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes $scene -sort_by_slack \
         -fields {slew cap fanout} > $reports/hold_$scene.txt
 }
-report_failing_paths -format tsv -max_count 200 -file $reports/failing_paths.tsv
+failing_paths_report $reports/failing_paths.tsv
 
 # SRAM CLOCK PINS
 # Each macro's clock pins against the mean arrival at the registers

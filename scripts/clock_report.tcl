@@ -53,7 +53,11 @@ if {$ideal} {
     say "clocks: IDEAL. This database has no clock tree, so the arrivals below are the ideal ones and no limit is judged."
 } else {
     set_propagated_clock [all_clocks]
-    if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+    if {[info exists ::env(CLOCK_SPEF_SLOW)] && $::env(CLOCK_SPEF_SLOW) ne ""} {
+        read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
+        read_spef -corner fast $::env(CLOCK_SPEF_FAST)
+        say "clocks: propagated through the tree, wires from $::env(CLOCK_SPEF_SLOW) and $::env(CLOCK_SPEF_FAST)"
+    } elseif {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
         read_spef -corner slow $::env(CLOCK_SPEF_DIR)/max.spef
         read_spef -corner fast $::env(CLOCK_SPEF_DIR)/min.spef
         say "clocks: propagated through the tree, wires from the extraction in $::env(CLOCK_SPEF_DIR)"
