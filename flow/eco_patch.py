@@ -10,6 +10,10 @@ from collections import defaultdict
 
 
 # LIBERTY
+
+# Nearest flops of a new flop's clock whose leaves it may join
+CLOCK_LEAF_CHOICES = 16
+
 class Cell:
     def __init__(self, name):
         self.name = name
@@ -626,10 +630,12 @@ class Patch:
             entry[2] = (round(position[entry[0]][0]), round(position[entry[0]][1]))
 
     def join_registers(self, added, new_registers):
-        """Each new flop takes the clock leaf, scan enable and chain place of the nearest
-        flop of its clock that does not end a chain."""
+        """Each new flop takes the scan enable and chain place of the nearest flop of its
+        clock that does not end a chain, and the clock leaf with the fewest sinks among
+        those of the nearest flops of its clock."""
         self.relative_of = {}
         chained = {}
+        joined = defaultdict(int)
         placed = {name: place for name, _, place in self.made_cells}
         masters = {name: master for name, master, _ in self.made_cells}
         for new_name in added:
@@ -658,7 +664,17 @@ class Patch:
             self.chain_of[new_name] = self.chain_index(relative)
             old_pins = self.old.insts[relative][1]
             q_net = new_pins["Q"]
-            self.connect.append((new_name, clock_pins[0], old_pins["CLK"]))
+
+            # Leaves are sized to the clock-pin slew limit, so new flops are spread
+            # over the leaves of the nearest flops, one to a leaf while any is left,
+            # the least loaded first.
+            leaves = []
+            for _, near in sorted(relatives)[:CLOCK_LEAF_CHOICES]:
+                leaf = self.old.insts[near][1]["CLK"]
+                leaves.append((joined[leaf], len(self.old.sinks.get(leaf, [])), leaf))
+            leaf = min(leaves)[2]
+            joined[leaf] += 1
+            self.connect.append((new_name, clock_pins[0], leaf))
             self.connect.append((new_name, "SCE", old_pins["SCE"]))
 
             # the relative, or the last flop put after it, feeds the new one
