@@ -440,3 +440,118 @@ components, pins, supply nets and vias are unchanged. The findings:
      - The interface says that REVISION names a build and implies no
        feature of revisions 1 and 2.
      - none
+
+Review of the clk_core clock schedule
+-------------------------------------
+
+The clock schedule (plan "clk_core clock schedule and tree") and the
+first placed tree were read by a reviewer who took no part in either. The
+reviewer repeated sign-off's extraction with the open extractor, the
+kit's rules and sign-off's via resistances, and matched sign-off's own
+figures for release 1.1 to the picosecond (skew 0.649 ns, clock group
+18.944 mW, clock-pin slew 103.5 ps). The review read the first routed
+tree as well, since it had been routed before the review was asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The clock group takes 15.68 mW on the first routed tree, 17.2%
+       below release 1.1, against a 20% target. The SRAM trunk and its
+       group trees take 0.80 mW of it, and the plan had no budget.
+     - fault
+     - The plan budgets the tree by part. Three further attempts are in
+       the run record; none met 20% with the skew target, and the target
+       is pending.
+     - clock_schedule
+   * - C2
+     - The skew of the first routed tree is 0.281 ns on sign-off's
+       extraction, 19 ps inside the target, while the router's own
+       extraction gave 0.329 ns. The two extractions differ in direction
+       from one tree to the next.
+     - risk
+     - Skew is judged on sign-off's extraction only: the clock report
+       reads sign-off's SPEF for every revision.
+     - make signoff (clock report)
+   * - C3
+     - The tree's read-time check took the 200 worst read paths of 512,
+       and the commit quoted the margin search's figure, which follows the
+       most loaded pin, for the read time.
+     - fault
+     - The check takes all 512 paths and stops if any is missing. The
+       record gives both figures under their own names.
+     - clock_schedule
+   * - C4
+     - The leaf slew aim leaves about 10 ps against the 150 ps clock-pin
+       limit at tt (139.7 ps), and ECO flops join existing leaves.
+     - risk
+     - Kept at 0.21 ns, and 0.22 ns was tried (143 ps, see C1). Revision
+       2's three new flops on one leaf took it to 154.5 ps in run
+       signoff_6, so a revision's new flops are now spread over the
+       leaves of their nearest flops (144.2 ps).
+     - signoff_6, signoff_6_eco2
+   * - C5
+     - The group trees' leaves to the clk1 pins ran on met2 without the
+       non-default rule, and the plan said otherwise. Slew at the SRAM
+       clock pins reaches 152 ps at tt, beyond the macro view's slew
+       index.
+     - fault
+     - Every net from the trunk to the SRAM pins takes the rule; the plan
+       says where the trunk runs. The SRAM pins' slew stays outside
+       sign-off's check, which counts the flops.
+     - clock_schedule
+   * - C6
+     - The plan put the setup loss into the SRAM inputs at 3.5 ns; it is
+       4.9 ns (+10.19 to +5.32 ns).
+     - remark
+     - Corrected.
+     - clock_schedule
+   * - C7
+     - The costs omitted the port inputs, which get no common-path credit
+       across the delay line: hold before repair fell to -0.185 ns at the
+       tree stage.
+     - remark
+     - Added to the costs. Repair pads them, and routed input hold is
+       +0.17 ns at ff.
+     - clock_schedule
+   * - C8
+     - The plan gave no insertion delay for the integrator, which grows by
+       2.1, 1.1 and 0.7 ns at ss, tt and ff.
+     - remark
+     - The plan and the integration notes give the new figures.
+     - integration notes
+   * - C9
+     - The delay line's fine cell drives the register root's wide
+       inverter and takes 0.35 ns, not 0.19 ns, so the line overshoots
+       the aim.
+     - remark
+     - Left as is: the overshoot adds read time.
+     - clock_schedule
+   * - C10
+     - The derivation left out the falling edge's shorter latency, the
+       dout wire, and that the family's 7.83 ns is a typical-process
+       figure, which a further 10% derate would take to 8.61 ns.
+     - remark
+     - Stated in the plan.
+     - plan
+   * - C11
+     - The plan did not say how revisions 1 to 3 follow a new base.
+     - remark
+     - They are rebuilt by their own stages on the new base. Their frozen
+       exceptions were produced again by make eco-except and did not
+       change; revision 3's stage now avoids, by a further attempt, any
+       spare whose pin the held wires shut in (spare_2_5 on this base).
+     - make signoff, all revisions
+
+The review also found the trunk's polarity right (eight inversions to the
+east group, four to the west), hold at the read outputs (+4.55 ns) and into
+the SRAM inputs (+1.35 ns) at ff, no latency, exception or derate in the
+SDC for the schedule, and setup and hold within their targets. Two slips
+in the text (the release's leaf count, and a typical-corner figure read on
+max-RC wires) were corrected.

@@ -84,8 +84,12 @@ patch is found by function instead:
   their nets.
 - The new cells are placed by repeated averaging over the cells that
   share their nets, with the routed cells held in place.
-- A new flop takes the clock leaf net and scan enable of the nearest flop
-  of its clock, and is put into that flop's chain after it. Any other
+- A new flop takes the scan enable of the nearest flop of its clock, and
+  is put into that flop's chain after it. Its clock leaf is one of the
+  leaves of the 16 nearest flops of its clock: one new flop to a leaf
+  while any is left, the leaf with the fewest sinks first. The leaves are
+  sized to the clock-pin slew limit, and revision 2's three new flops on
+  one leaf took it over (154.5 ps at tt against 150 ps). Any other
   input of a new flop that the database already carries, such as its
   reset, is joined once the flop is placed, to the net of that function
   whose driver lies nearest (a leaf of the reset tree, not its root).
