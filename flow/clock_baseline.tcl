@@ -26,22 +26,9 @@ set_thread_count $::env(PNR_THREADS)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 
 # WIRES
-# The timer has no divider setting, and a SPEF with another one would
-# match no net and leave the wires unannotated without an error.
 if {$parasitics eq "spef"} {
-    set header [open $spef]
-    set divider ""
-    while {[gets $header line] >= 0 && $divider eq ""} {
-        regexp {^\*DIVIDER\s+(\S+)} $line -> divider
-    }
-    close $header
-    if {$divider ne "/"} { error "clock-baseline: $spef has divider '$divider', not '/'" }
-    read_spef $spef
-
-    with_output_to_variable text report_parasitic_annotation
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { error "clock-baseline: no annotation count" }
-    set drivers [expr {[llength [get_pins -hierarchical -filter "direction == output" *]] + [llength [all_inputs]]}]
-    if {$unannotated > 0.01 * $drivers} { error "clock-baseline: $unannotated of $drivers drivers have no wires from $spef" }
+    source flow/spef_read.tcl
+    lassign [read_checked_spef $spef clock-baseline] unannotated drivers
     set wires [list spef $spef $unannotated $drivers]
 } else {
     source $::env(RC_FILE)

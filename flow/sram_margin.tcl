@@ -12,21 +12,8 @@ read_liberty $::env(SRAM_LIB)
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(PNR_THREADS)
 
-# The timer has no divider setting, and a SPEF with another one would
-# match no net and leave the wires unannotated without an error.
-set header [open $spef]
-set divider ""
-while {[gets $header line] >= 0 && $divider eq ""} {
-    regexp {^\*DIVIDER\s+(\S+)} $line -> divider
-}
-close $header
-if {$divider ne "/"} { error "sram-margin: $spef has divider '$divider', not '/'" }
-read_spef $spef
-
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { error "sram-margin: no annotation count" }
-set drivers [expr {[llength [get_pins -hierarchical -filter "direction == output" *]] + [llength [all_inputs]]}]
-if {$unannotated > 0.01 * $drivers} { error "sram-margin: $unannotated of $drivers drivers have no wires from $spef" }
+source flow/spef_read.tcl
+lassign [read_checked_spef $spef sram-margin] unannotated drivers
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
