@@ -121,6 +121,26 @@ upper levels, carries most of it. Fewer, fuller leaves cut the cells'
 internal power and the upper tree's wire. The SRAM trunk adds its own
 wire, about 13 mm.
 
+The budget by part, against the 20% target (15.15 mW), with the figures of
+run signoff_6 (sign-off's power of each instance):
+
+=================================  ==========  ==========
+part                               budget      signoff_6
+=================================  ==========  ==========
+SRAM trunk and group trees         0.8 mW      0.81 mW
+delay line                         0.05 mW     0.04 mW
+clock gates                        0.03 mW     0.03 mW
+clk_fabric tree                    0.3 mW      0.25 mW
+clk_core register tree             14.0 mW     14.58 mW
+whole clock group                  15.15 mW    15.71 mW
+=================================  ==========  ==========
+
+The register tree is 0.6 mW over its share. Leaves at 0.22 ns bring it
+within, but leave more skew than its target allows (run record
+clock_schedule), so the power target stays open. Without clk_fabric's tree
+the clock group of clk_core is 15.46 mW against release 1.1's 18.61 mW,
+17.0% less.
+
 Measurement
 -----------
 
