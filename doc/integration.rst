@@ -94,48 +94,50 @@ Clock insertion delay
 ---------------------
 
 The chip balances its trees against the delay from each clock pin to the
-block's flops. The figures below (ns) come from ``make clock-report`` on
-each revision's routed database with the parasitics that the sign-off
-command extracted from it (max RC at ss, min RC at ff), in functional
-mode, and its means and skews equal the sign-off command's own figures. A
-flop's delay is taken midway between its early and late arrival under the
-5% derate, and skew is the latest flop less the earliest. The report has
-no typical corner, where the sign-off command gives a mean of 2.435 ns
-for clk_core and 0.637 ns for clk_fabric.
+block's flops. The figures below (ns) come from ``make clock-baseline`` on
+revision 0's routed database with the parasitics that the sign-off command
+extracted from it (max RC at ss, nominal at tt, min RC at ff), in
+functional mode, run signoff_6; its means and skews equal the sign-off
+command's own figures. A flop's delay is taken midway between its early
+and late arrival under the 5% derate, and skew is the latest flop less the
+earliest.
 
 ==========  ======  ======  =====  =====  =====  =====  ==============
 clock       corner  flops   min    mean   max    skew   SRAM clk pins
 ==========  ======  ======  =====  =====  =====  =====  ==============
-clk_core    ss      13,535  3.884  4.269  4.532  0.649  3.894 to 4.361
-clk_core    ff      13,535  1.514  1.654  1.722  0.208  1.526 to 1.690
-clk_fabric  ss      119     1.069  1.085  1.110  0.041
-clk_fabric  ff      119     0.428  0.437  0.447  0.020
+clk_core    ss      13,535  6.244  6.412  6.540  0.296  1.362 to 2.413
+clk_core    tt      13,535  3.467  3.571  3.676  0.209  0.791 to 1.376
+clk_core    ff      13,535  2.286  2.375  2.430  0.144  0.549 to 0.946
+clk_fabric  ss      119     0.961  0.969  0.983  0.022
+clk_fabric  tt      119     0.561  0.566  0.580  0.019
+clk_fabric  ff      119     0.375  0.378  0.391  0.016
 ==========  ======  ======  =====  =====  =====  =====  ==============
 
-- Revision 1 gives the same figures to the picosecond. Revision 2 joins
-  its three PEAK_RANGE flops to a clk_core leaf, and the router moved the
-  wires of a few tree nets beside its new wires, while the trees' cells
-  stayed in place. Its clk_core mean becomes 4.270 and 1.654 ns, its
-  latest flop 4.546 and 1.728 ns and its skew 0.662 and 0.214 ns (ss and
-  ff). clk_fabric does not move.
-- Revision 3 changes no tree. On its stage's extraction, made as
-  sign-off extracts, clk_core's mean is 4.269 and 1.654 ns, its latest
-  flop 4.533 and 1.722 ns and its skew 0.649 and 0.208 ns (ss and ff),
-  within 1 ps of revision 0's. clk_fabric does not move.
-- The skew is set by the gated branches of clk_core against the free
-  ones, and the port registers lie within 0.195 ns of the mean.
-- The finish stage's own extraction of revision 0 gives means 3 to 6%
-  lower (4.131 and 1.561 ns for clk_core), because the router's extractor
-  gives the clock nets less capacitance than the sign-off command's. The
-  figures above are the ones to balance against.
-- The 31 upper nets of the two clock trees carry the tree builder's
-  non-default rule (spacing 0.40, 0.64, 0.705 and 1.24 um on met1 to
-  met4). The sign-off command holds them to the LEF's spacing only, so
-  ``make ndr-spacing`` checks the rule on the routed DEF against other
-  nets' wires, pins and vias. No other net comes nearer than the rule in
-  any revision, except at 14 places on segments that the router tapered
-  to the default rule where the tree meets a pin, which keep 0.20 to
-  0.67 um (run ndr_spacing).
+- The SRAMs' clock pins are clocked early on purpose (doc/clock_schedule.rst).
+  Against the flops' mean they lead by 4.0 to 5.1 ns at ss, 2.2 to 2.8 ns
+  at tt and 1.4 to 1.8 ns at ff: the west group (g_mem 0, 2, 4, 6) by the
+  larger figures, the east group by the smaller ones. The lead is built by
+  the tree, a trunk of its own for the SRAMs and a delay line of six cells
+  ahead of the register tree, and no SDC line states it.
+- Since release 1.2 the insertion delay to the flops is about 2.1 ns
+  longer at ss, 1.1 ns at tt and 0.7 ns at ff than in release 1.1 (4.269,
+  2.435 and 1.654 ns). The port budgets count from the flops' mean, so
+  they are unchanged, and the chip's tree must be balanced against the
+  figures above.
+- Revision 1 gives the same figures to the picosecond. Revision 3 changes
+  no tree cell, and on its own sign-off extraction clk_core's mean is
+  6.414, 3.572 and 2.375 ns and its skew 0.296, 0.209 and 0.144 ns (ss, tt
+  and ff). Revision 2 joins its three PEAK_RANGE flops to three clk_core
+  leaves; its mean is 6.415, 3.573 and 2.376 ns and its skew 0.296, 0.209
+  and 0.144 ns (run signoff_6_eco2).
+- 80 nets carry the tree builder's non-default rule (spacing 0.40, 0.64,
+  0.705 and 1.24 um on met1 to met4): the upper levels of both register
+  trees and every net of the SRAM trunk and its group trees. The sign-off
+  command holds them to the LEF's spacing only, so ``make ndr-spacing``
+  checks the rule on the routed DEF against other nets' wires, pins and
+  vias. No other net comes nearer than the rule in any revision, except at
+  29 places on segments that the router tapered to the default rule where
+  the tree meets a pin, which keep 0.155 to 0.628 um (run signoff_6).
 
 Pin sides
 ---------
@@ -253,6 +255,11 @@ Revision order).
 Revision 3 masks
 ----------------
 
+Release 1.2 is a new full mask set: its revision 0 has a new clock tree,
+and so new cells and wires on every layer. Release 1.1's revision 3 is the
+metal-only stepping of release 1.1's base, and on release 1.2's base
+revision 3 is built again by the same stage, from the same spare cells.
+
 Revision 3 is revision 0 changed in metal only (Functional changes after
 the freeze, section Revision 3 in metal). It has the same cells in the
 same places, fill included, so it reuses every base-layer mask of
@@ -270,8 +277,9 @@ via4, met5               unchanged (the supply grid's connection to the straps)
 =======================  ======================================================
 
 The table is measured: an XOR of the two GDS streams on each drawing layer
-(``make eco3-masks``, run eco3, section Masks) is empty on every layer up
-to li1 and on via4 and met5. A revision 3 stepping orders the eight masks
+(``make eco3-masks``, run eco3, section Masks, and again on release 1.2's
+base in run signoff_6) is empty on every layer up to li1 and on via4 and
+met5. A revision 3 stepping orders the eight masks
 from mcon to met4. Its scan chains, clock trees, pins and port timing are
 those of revision 0.
 

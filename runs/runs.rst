@@ -290,3 +290,33 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 rule spacing places
      - as release_1_1
      - as release_1_1
+   * - clock_schedule (clock_schedule.rst)
+     - 2026-12-23
+     - clk_core clock schedule: SRAM trunk, delay line, leaves at 0.21 ns; 22 routed attempts on the finish stage's extraction, 7 layouts on sign-off's timing and power
+     - +0.916 (chosen layout, sign-off)
+     - +4.331 (sign-off's report)
+     - +0.128 (ff)
+     - 0
+     - not run on the attempts
+     - 0.821 (placed cells)
+     - 46.05% starting (floorplan check)
+   * - signoff_6 (signoff_6.rst)
+     - 2026-12-23
+     - make signoff --record on the clock schedule: SIGNOFF PASS for revisions 0, 1 and 3, revision 2 failed the clock-pin slew limit (154.5 ps); own checks pass on all four; revisions 1 to 3 equivalent to their RTL
+     - +0.916 (rev. 0), +0.279 (rev. 1 and 2), +0.916 (rev. 3)
+     - +4.331 (sign-off's report, all four)
+     - +0.128 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.821, 0.821, 0.823, 0.821 (placed cells)
+     - 46.05% starting (floorplan check)
+   * - signoff_6_eco2 (signoff_6.rst)
+     - 2026-12-23
+     - revision 2 built again with its new flops spread over leaves, signed off alone with --record: SIGNOFF PASS (30 checks, clock-pin slew 144.2 ps at tt), own checks pass, equivalent to its RTL
+     - +0.279 / 0 (func, ss)
+     - +4.331 (sign-off's report)
+     - +0.124 (ff)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.823 (placed cells)
+     - 46.05% starting (floorplan check)
