@@ -34,6 +34,25 @@ code. An outline of zero area makes the deck log -Infinity and flag
 nothing, and the check stops on that too (seen on a planted GDS without
 an outline).
 
+
+Release 1.2
+-----------
+
+After the release run release_1_2, ``make density`` ran on the GDS
+streams of revisions 0 to 3 that it built from a clean checkout of
+commit c7f8126, about 1.5 minutes each. Each reported 0 markers.
+
+=====  ===========  ===========  ===========  ===========  =========
+layer  revision 0   revision 1   revision 2   revision 3   limit
+=====  ===========  ===========  ===========  ===========  =========
+li1    16.4%        16.4%        16.4%        16.4%        60%
+met1   24.4%        24.4%        24.4%        24.4%        60%
+met2   11.6%        11.7%        11.7%        11.6%        60%
+met3   9.6%         9.6%         9.6%         9.6%         60%
+met4   8.1%         8.1%         8.1%         8.1%         60%
+met5   11.7%        11.7%        11.7%        11.7%        76%
+=====  ===========  ===========  ===========  ===========  =========
+
 Not covered: the deck judges the whole outline, with no window and no
 minimum density. No metal fill is drawn, so the chip's fill and density
 rules must cover the block.

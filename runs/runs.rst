@@ -320,3 +320,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.823 (placed cells)
      - 46.05% starting (floorplan check)
+   * - release_1_2 (release_1_2.rst)
+     - 2026-12-23
+     - release 1.2: make signoff from a clean checkout of c7f8126 without --record: SIGNOFF PASS for revisions 0 to 3, record check passes on all four, own checks pass; revisions 1 to 3 proved equivalent to their RTL; clock baseline, mask comparison and density equal to the build folder's
+     - +0.916 (rev. 0), +0.279 (rev. 1 and 2), +0.916 (rev. 3)
+     - +4.331 (sign-off's report, all four)
+     - +0.124 (ff, rev. 2), +0.128 (others)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.821, 0.821, 0.823, 0.821 (placed cells)
+     - 46.05% starting (floorplan check)

@@ -87,6 +87,6 @@ masks against revision 0 (``make eco3-masks``) again differ on mcon to
 met4 alone: every layer up to li1 is unchanged, and via4 and met5 too.
 
 Not covered: a clean checkout. Every stage of this run was built in the
-project's build folder, from the committed files, but the release run of
-``make signoff`` from a clean checkout of the release commit has not
-been made.
+project's build folder, from the committed files. The release run of
+``make signoff`` from a clean checkout of the release commit came later,
+as run release_1_2, with the same verdicts and figures.
