@@ -97,8 +97,9 @@ The chip balances its trees against the delay from each clock pin to the
 block's flops. The figures below (ns) come from ``make clock-baseline`` on
 revision 0's routed database with the parasitics that the sign-off command
 extracted from it (max RC at ss, nominal at tt, min RC at ff), in
-functional mode, run signoff_6; its means and skews equal the sign-off
-command's own figures. A flop's delay is taken midway between its early
+functional mode, run signoff_6, and again in the release run release_1_2
+from a clean checkout with the same result to the last digit; its means
+and skews equal the sign-off command's own figures. A flop's delay is taken midway between its early
 and late arrival under the 5% derate, and skew is the latest flop less the
 earliest.
 
@@ -129,7 +130,7 @@ clk_fabric  ff      119     0.375  0.378  0.391  0.016
   6.414, 3.572 and 2.375 ns and its skew 0.296, 0.209 and 0.144 ns (ss, tt
   and ff). Revision 2 joins its three PEAK_RANGE flops to three clk_core
   leaves; its mean is 6.415, 3.573 and 2.376 ns and its skew 0.296, 0.209
-  and 0.144 ns (run signoff_6_eco2).
+  and 0.144 ns (run signoff_6_eco2, and release_1_2).
 - 80 nets carry the tree builder's non-default rule (spacing 0.40, 0.64,
   0.705 and 1.24 um on met1 to met4): the upper levels of both register
   trees and every net of the SRAM trunk and its group trees. The sign-off
@@ -137,7 +138,8 @@ clk_fabric  ff      119     0.375  0.378  0.391  0.016
   checks the rule on the routed DEF against other nets' wires, pins and
   vias. No other net comes nearer than the rule in any revision, except at
   29 places on segments that the router tapered to the default rule where
-  the tree meets a pin, which keep 0.155 to 0.628 um (run signoff_6).
+  the tree meets a pin, which keep 0.155 to 0.628 um (runs signoff_6
+  and release_1_2).
 
 Pin sides
 ---------
@@ -263,22 +265,22 @@ revision 3 is built again by the same stage, from the same spare cells.
 Revision 3 is revision 0 changed in metal only (Functional changes after
 the freeze, section Revision 3 in metal). It has the same cells in the
 same places, fill included, so it reuses every base-layer mask of
-revision 0. It rewires 15 spare gates of u_csr and routes 30 nets again,
-and every other wire is revision 0's. These masks differ:
+revision 0. It rewires 15 spare gates of u_csr and routes 30 nets again
+(29 on release 1.2's base), and every other wire is revision 0's. These masks differ:
 
 =======================  ======================================================
 layers                   change
 =======================  ======================================================
 li1 and below            unchanged: every new mcon via lands on li1 that the
                          cell already draws
-mcon, met1, via, met2    new wires and vias of the 30 nets, old ones removed
+mcon, met1, via, met2    new wires and vias of those nets, old ones removed
 via2, met3, via3, met4   the same
 via4, met5               unchanged (the supply grid's connection to the straps)
 =======================  ======================================================
 
 The table is measured: an XOR of the two GDS streams on each drawing layer
 (``make eco3-masks``, run eco3, section Masks, and again on release 1.2's
-base in run signoff_6) is empty on every layer up to li1 and on via4 and
+base in runs signoff_6 and release_1_2) is empty on every layer up to li1 and on via4 and
 met5. A revision 3 stepping orders the eight masks
 from mcon to met4. Its scan chains, clock trees, pins and port timing are
 those of revision 0.
