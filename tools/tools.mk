@@ -48,6 +48,14 @@ SIM = poppy
 # no timing
 sim_run = $(SIM) sim --top $(1) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps -f $(2)
 
+# sim_build TOP OBJDIR FILELIST: a two-state build of TOP and its C++ harness
+# with SAIF tracing, on four build jobs
+sim_build = $(SIM) verilate --cc --exe --build -j 4 --build-jobs 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --trace-saif --trace-underscore --top-module $(1) -Mdir $(2) -o $(1) -f $(3)
+
+# sim_start BINARY: a run of such a build from a random start state with a fixed seed
+sim_start = $(1) +verilator+seed+1 +verilator+rand+reset+2
+
 # The router's warning for pins that fixed wires leave no access to. The
 # metal-only stage stops on it, since such a pin may stay unconnected.
 PNR_WALLED_IN = DRT-9911
