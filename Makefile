@@ -610,3 +610,85 @@ ci: model-test
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
 	$(MAKE) density-bad
+
+# SUBFRAME POWER
+# Power of one 5 ms subframe by phase (capture, processing, waiting) at the
+# typical corner. The routed netlist runs the subframe testbench with the
+# kit's cell models and no delays, which writes one activity file per phase,
+# and the timer reads each with the extracted wires. The waiting phase is
+# simulated for SUBFRAME_WAITING cycles and weighted by its full length.
+# subframe-bench runs the same testbench on the RTL.
+SUBFRAME_NAME     ?= release
+SUBFRAME_NETLIST  ?= $(B)/final/$(DESIGN_NAME).v
+SUBFRAME_SPEF     ?= build/signoff/$(DESIGN_NAME)/parasitics/tt_025C_1v80.spef
+SUBFRAME_DIR      ?= $(B)/subframe_power/$(SUBFRAME_NAME)
+SUBFRAME_WAITING  ?= 16384
+SUBFRAME_ACTIVITY  = $(SUBFRAME_DIR)/activity
+SUBFRAME_BENCH     = tb/subframe/subframe_tb.sv tb/subframe/subframe_main.cpp
+SUBFRAME_CELLS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SUBFRAME_STA       = openroad -no_splash -no_init -threads 4 -exit
+
+.PHONY: subframe-bench subframe-activity subframe-power subframe-power-bad
+
+# subframe_files DIR, DESIGN FILES: the SRAM model without its access log and the file list
+define subframe_files
+	@mkdir -p $(1)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_KIT_DIR)/verilog/$(SRAM_NAME).v > $(1)/$(SRAM_NAME).v
+	@grep -q "parameter VERBOSE = 0" $(1)/$(SRAM_NAME).v || { echo "subframe: the SRAM model has no VERBOSE parameter"; exit 1; }
+	printf '%s\n' $(2) $(1)/$(SRAM_NAME).v $(SUBFRAME_CELLS)/primitives.v $(SUBFRAME_CELLS)/sky130_fd_sc_hd.v $(SUBFRAME_BENCH) > $(1)/files.f
+endef
+
+subframe-bench:
+	$(call subframe_files,$(SUBFRAME_DIR)/rtl,-Irtl $(VERILOG_FILES))
+	$(call sim_build,subframe_tb,$(SUBFRAME_DIR)/rtl/obj,$(SUBFRAME_DIR)/rtl/files.f) > $(SUBFRAME_DIR)/rtl/build.log 2>&1 \
+	  || { grep -m10 '%Error' $(SUBFRAME_DIR)/rtl/build.log; exit 1; }
+	$(call sim_start,$(SUBFRAME_DIR)/rtl/obj/subframe_tb) +waiting_cycles=$(SUBFRAME_WAITING) > $(SUBFRAME_DIR)/rtl/bench.log 2>&1; \
+	  grep "^PHASE\|^FIGURE\|^ERROR\|^BENCH" $(SUBFRAME_DIR)/rtl/bench.log; grep -qx "BENCH PASS" $(SUBFRAME_DIR)/rtl/bench.log
+
+subframe-activity:
+	@test -f $(SUBFRAME_NETLIST) || { echo "subframe-activity: no netlist $(SUBFRAME_NETLIST)"; exit 1; }
+	$(call subframe_files,$(SUBFRAME_DIR)/sim,$(SUBFRAME_NETLIST))
+	$(call sim_build,subframe_tb,$(SUBFRAME_DIR)/sim/obj,$(SUBFRAME_DIR)/sim/files.f) > $(SUBFRAME_DIR)/sim/build.log 2>&1 \
+	  || { grep -m10 '%Error' $(SUBFRAME_DIR)/sim/build.log; exit 1; }
+	rm -rf $(SUBFRAME_ACTIVITY) && mkdir -p $(SUBFRAME_ACTIVITY)
+	$(call sim_start,$(SUBFRAME_DIR)/sim/obj/subframe_tb) +activity_dir=$(SUBFRAME_ACTIVITY) +waiting_cycles=$(SUBFRAME_WAITING) \
+	  > $(SUBFRAME_ACTIVITY)/bench.log 2>&1; \
+	  grep "^PHASE\|^FIGURE\|^ERROR\|^BENCH" $(SUBFRAME_ACTIVITY)/bench.log; grep -qx "BENCH PASS" $(SUBFRAME_ACTIVITY)/bench.log
+
+# subframe_power ACTIVITY OUT LOG: the power of each phase from the activity folder
+subframe_power = SUBFRAME_ACTIVITY=$(1) SUBFRAME_DIR=$(2) SUBFRAME_NAME=$(SUBFRAME_NAME) SUBFRAME_NETLIST=$(SUBFRAME_NETLIST) \
+  SUBFRAME_SPEF=$(SUBFRAME_SPEF) SUBFRAME_SRAM_LIB=$(SRAM_KIT_LIB) SUBFRAME_SRAM_LEF=$(SRAM_KIT_LEF) \
+  SUBFRAME_LIMITS=signoff/$(DESIGN_NAME).limits.toml $(SUBFRAME_STA) scripts/subframe_power.tcl > $(3) 2>&1
+
+subframe-power: subframe-activity
+	@test -f $(SUBFRAME_SPEF) || { echo "subframe-power: no SPEF $(SUBFRAME_SPEF)"; exit 1; }
+	@$(call subframe_power,$(SUBFRAME_ACTIVITY),$(SUBFRAME_DIR),$(SUBFRAME_DIR)/power.log) \
+	  || { grep "^subframe-power:\|^Error" $(SUBFRAME_DIR)/power.log || tail -20 $(SUBFRAME_DIR)/power.log; exit 1; }
+	@cat $(SUBFRAME_DIR)/summary.txt
+
+# Two faulty activity folders made from the last run's: one without the
+# processing phase's file, one whose capture file lacks one net of the
+# engine's broadcast bus. Each must stop the script with its own message.
+SUBFRAME_BAD = $(SUBFRAME_DIR)/bad
+SUBFRAME_BAD_NET = u_jd_engine.a0_bcast[0]
+
+subframe-power-bad:
+	@test -f $(SUBFRAME_ACTIVITY)/capture.saif || { echo "subframe-power-bad: no activity in $(SUBFRAME_ACTIVITY), run subframe-power first"; exit 1; }
+	@rm -rf $(SUBFRAME_BAD) && mkdir -p $(SUBFRAME_BAD)/no_phase $(SUBFRAME_BAD)/no_net
+	cp $(SUBFRAME_ACTIVITY)/bench.log $(SUBFRAME_ACTIVITY)/*.saif $(SUBFRAME_BAD)/no_phase/
+	rm $(SUBFRAME_BAD)/no_phase/processing.saif
+	@if $(call subframe_power,$(SUBFRAME_BAD)/no_phase,$(SUBFRAME_BAD)/no_phase,$(SUBFRAME_BAD)/no_phase.log); then \
+	  echo "subframe-power-bad: the folder without processing.saif passed"; exit 1; fi
+	@grep "^subframe-power:" $(SUBFRAME_BAD)/no_phase.log
+	@grep -q "^subframe-power: processing: no activity file" $(SUBFRAME_BAD)/no_phase.log \
+	  || { echo "subframe-power-bad: the missing phase was not named"; exit 1; }
+	cp $(SUBFRAME_ACTIVITY)/bench.log $(SUBFRAME_ACTIVITY)/*.saif $(SUBFRAME_BAD)/no_net/
+	grep -vF '($(SUBFRAME_BAD_NET) ' $(SUBFRAME_ACTIVITY)/capture.saif > $(SUBFRAME_BAD)/no_net/capture.saif
+	@if cmp -s $(SUBFRAME_ACTIVITY)/capture.saif $(SUBFRAME_BAD)/no_net/capture.saif; then \
+	  echo "subframe-power-bad: $(SUBFRAME_BAD_NET) is not in capture.saif"; exit 1; fi
+	@if $(call subframe_power,$(SUBFRAME_BAD)/no_net,$(SUBFRAME_BAD)/no_net,$(SUBFRAME_BAD)/no_net.log); then \
+	  echo "subframe-power-bad: the capture file without $(SUBFRAME_BAD_NET) passed"; exit 1; fi
+	@grep "^subframe-power:" $(SUBFRAME_BAD)/no_net.log
+	@grep -qF "subframe-power: capture: 1 nets with no activity, first $(SUBFRAME_BAD_NET)" $(SUBFRAME_BAD)/no_net.log \
+	  || { echo "subframe-power-bad: the removed net was not named"; exit 1; }
+	@echo "subframe-power-bad: both faulty folders failed with their messages"

@@ -1,0 +1,117 @@
+Subframe power
+==============
+
+Sign-off's power figure comes from the workload run: two slots back to
+back, with no waiting between them. In the handset the block takes one
+slot per 5 ms subframe (409,600 clk_core cycles) and then waits for the
+next. ``make subframe-power`` measures each phase of one subframe on the
+routed netlist. The subframe testbench (tb/subframe) runs case full16a at
+one chip every 64 cycles with sb_ready high, sends a passing verdict, and
+then waits with both clocks running and the bus idle, apart from one AHB
+read of a memory word (sym0 word 0) and one of the STATUS register. The
+netlist runs with the kit's cell models and no delays, and writes one
+activity file per phase. The timer reads each at tt with sign-off's
+extraction.
+
+Phase boundaries, counted from the cycle that takes smp_sof (the same on
+the RTL and the netlist):
+
+==========  ========  ========  =======  =======
+phase       from      to        cycles   share
+==========  ========  ========  =======  =======
+capture     0         55,232    55,232   13.48%
+processing  55,232    79,540    24,308   5.93%
+waiting     79,540    409,600   330,060  80.58%
+==========  ========  ========  =======  =======
+
+The waiting phase is simulated for 16,384 cycles and weighted by its full
+length, so its verdict and two AHB reads count 20.1 times. A run with
+32,768 waiting cycles gave 60.9528 mW against 60.9531 mW.
+
+How the figures are made
+------------------------
+
+- Activity is sampled at the clk_core edges. Against a run sampled at
+  every time step, all 66,969 nets had the same transition counts in
+  capture and processing.
+- The script removes the clocks from the constraints before it reads the
+  activity, since the timer would otherwise give every clock pin the full
+  clock rate, also behind the clock gates. The clock group is traced from
+  the clock ports (buffers, inverters and gates of both trees).
+- Gates and layout buffers carry top-level names after synthesis. Each is
+  put in the unit of the registers and SRAMs that it feeds, or in "shared
+  logic" where it feeds several.
+- The SRAM's typical view charges each clock pin 13.8 pJ per edge whatever
+  the port does, so the SRAM figures are estimates. The script's copy of
+  the view makes the read arcs combinational, so that the timer takes the
+  read data's activity; no power value changes.
+- The limits add 3.0 mW to every SRAM in sign-off's power figure
+  (power.macro_mw), whatever the SRAM does. The script shows this
+  allowance on a line of its own and gives totals without and with it.
+- There are no cell delays, so glitch power is left out, as in sign-off.
+- The script stops on a missing activity file, a net without activity, a
+  phase that does not match the testbench's boundaries, and a report line
+  that it cannot read (``make subframe-power-bad``: a folder without the
+  processing phase's file and a capture file without one net of the
+  engine's broadcast bus each stop it with their own message).
+
+Baseline: release 1.2
+---------------------
+
+Run release_1_2 on revision 0's routed netlist and sign-off's tt SPEF of
+run signoff_6 (38 min 48 s, of which 37 min is the netlist simulation).
+
+=============================  ========  ==========  =======  ========
+mW                             capture   processing  waiting  subframe
+=============================  ========  ==========  =======  ========
+clock                          12.37     23.50       11.03    11.95
+sequential                     17.44     49.59       13.59    16.24
+combinational                  2.03      18.50       0.00     1.37
+macro                          36.34     36.36       36.34    36.34
+leakage (in the groups)        0.142     0.142       0.142    0.142
+total                          68.19     127.95      60.95    65.90
+SRAM allowance                 24.00     24.00       24.00    24.00
+total with allowance           92.19     151.95      84.95    89.90
+=============================  ========  ==========  =======  ========
+
+By unit (without the allowance):
+
+=============================  ========  ==========  =======  ========
+mW                             capture   processing  waiting  subframe
+=============================  ========  ==========  =======  ========
+clock tree                     12.35     23.45       11.01    11.93
+g_mem[0..7], each about        4.95      4.95-5.03   4.94     4.94
+u_jd_engine without the lanes  7.44      9.68        7.18     7.37
+lanes 0, 1, 2 together         5.07      49.97       0.01     3.65
+u_code_alloc                   1.37      1.41        1.36     1.36
+u_csr                          0.83      0.83        0.83     0.83
+u_slot_capture                 0.53      0.51        0.51     0.51
+u_cdc_bridge                   0.34      0.34        0.34     0.34
+shared logic                   0.20      1.61        0.00     0.12
+all other units                0.47      0.27        0.22     0.25
+=============================  ========  ==========  =======  ========
+
+Capture and processing weighted by their cycles give 86.45 mW without the
+allowance, against sign-off's 86.01 mW for its workload (110.01 mW less
+the 24.0 mW allowance). The groups agree as well: clock 15.77 against
+15.71, sequential 27.27 against 27.08, combinational 7.06 against 6.88,
+macro 36.35 against 36.35.
+
+While the block waits, it takes 92.5% of its capture power. The SRAM
+clock pins take 36.2 mW of the 60.95 mW, the clock tree 11.0 mW, the
+engine's ungated flops 7.2 mW and code_alloc 1.4 mW, all with nothing to
+do. The lanes, chan_est, shift_test and resp_build, behind the six gates
+of release 1.2, take almost nothing.
+
+The targets of release 1.3 against this baseline:
+
+=====================================  ==============  ==================
+target                                 without         with allowance
+                                       allowance
+=====================================  ==============  ==================
+waiting, at least 75% below            15.24 mW        21.24 mW
+subframe average, at least 40% below   39.54 mW        53.94 mW
+=====================================  ==============  ==================
+
+With the allowance the waiting target is out of reach of any design: the
+allowance alone is 24.0 mW, 28% of the baseline, whatever the SRAMs do.
