@@ -555,3 +555,66 @@ the SRAM inputs (+1.35 ns) at ff, no latency, exception or derate in the
 SDC for the schedule, and setup and hold within their targets. Two slips
 in the text (the release's leaf count, and a typical-corner figure read on
 max-RC wires) were corrected.
+
+Review of the power plan
+------------------------
+
+The plan for the new clock gates (plan "bauchi_jd power") was read before
+the RTL changed by a reviewer who took no part in it. The reviewer built
+the plan's gating into a copy of release 1.2's RTL, ran the twelve
+sign-off testbench runs on it (all passed, slot latency 24,308 cycles),
+and worked each hazard through the RTL cycle by cycle. The gating
+testbench was then written from the plan by someone other than the RTL's
+author, and found two more points while it was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan said that the macro holds its outputs between accesses,
+       so the held read data registers equal what a free clock gives. The
+       kit's model drives dout unknown one time unit after every rising
+       edge, selected or not, and the view has an unconditioned
+       falling-edge arc. Write 0xCAFE0005 to word 5, read it on port 1 in
+       cycle c: with a free clock p1_rdata holds it in c + 3 only, gated
+       it keeps it from c + 3 on.
+     - minor
+     - The plan states the rule the design relies on: read data is
+       defined in cycle c + 3 only, and every unit takes it there
+       (``mem_wait``, the reciprocals' wait count, code_alloc's valid
+       pipeline). No function changes.
+     - gating testbench (outputs of a gated and a forced-open instance
+       compared in every cycle)
+   * - P2
+     - After scan shift an idle resp_build, clocked through its
+       transparent gate, pulses ``done`` every 4 cycles and so starts the
+       engine, whose gate then stays open until the core reset. The plan
+       named only the enable flags as shifted state.
+     - remark
+     - The plan says that units' own state can open gates after shift,
+       and that func mode needs a core reset after shift.
+     - gating testbench, shift to func scenario
+   * - P3
+     - The engine gate's 31-cycle tail has no visible need: the lane
+       enables were low at least 4 cycles before ``done`` in every slot,
+       and a 7-cycle tail passed every functional check.
+     - remark
+     - Kept as a margin over the lanes' 14-cycle hold, at 31 engine
+       clock cycles per slot. The plan gives the measured figures, and
+       the testbench holds the gate to 31 cycles.
+     - gating testbench (a 7-cycle tail is a planted fault)
+
+The review also worked through the first sample (smp_sof in any cycle,
+the first cycle of waiting and during an AHB access), every access phase
+(request, macro, capture, and the register file's read three cycles
+later), the pulses and handshakes, resets alone and in mid-access, mode
+changes, code_alloc's ``busy``, and the copies of the memory gates on the
+SRAM trunk: their enable paths keep about 5.6 to 6.6 ns of the period at
+ss, their hold is met through the offset, and the delay line restores the
+read time. It found no fault in these.
