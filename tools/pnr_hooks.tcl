@@ -5,6 +5,13 @@ proc tree_slew_option {slew} {
     list -max_slew $slew
 }
 
+# SKEW BOUND
+# The router's tree builder spends skew on timing unless -max_skew bounds
+# it. OpenROAD's clock_tree_synthesis has no such option.
+proc tree_skew_option {skew} {
+    list -max_skew $skew
+}
+
 # FAILING PATHS
 # The router's own report of the worst paths by register, with what is at
 # fault on each: logic, wire or skew.

@@ -56,6 +56,9 @@ sim_build = $(SIM) verilate --cc --exe --build -j 4 --build-jobs 4 --timing --ti
 # sim_start BINARY: a run of such a build from a random start state with a fixed seed
 sim_start = $(1) +verilator+seed+1 +verilator+rand+reset+2
 
+# sim_run_threads TOP FILELIST THREADS: as sim_run, on at most THREADS threads
+sim_run_threads = $(call sim_run,$(1),$(2)) --threads $(3) --build-threads $(3)
+
 # The router's warning for pins that fixed wires leave no access to. The
 # metal-only stage stops on it, since such a pin may stay unconnected.
 PNR_WALLED_IN = DRT-9911
