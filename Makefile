@@ -578,6 +578,51 @@ clock-report:
 	@$(PNR) -exit scripts/clock_report.tcl > $(CHECKS)/clock/clock_report.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/clock/clock_report.txt 2>/dev/null || tail -20 $(CHECKS)/clock/clock_report.log; exit $$status
 
+# GATING TESTBENCH
+# The gates that stop the engine, code_alloc and the memories while the block
+# waits, checked phase by phase beside a second block with those gates held
+# open. gating-bench-bad plants four faults in copies of the RTL (the engine
+# gate held open, the gate of rsp0 held shut, the engine's tail cut to 7 cycles
+# and the memory gates without their capture cycle), and passes only when the
+# bench fails on each with that gate's own messages.
+GATING_BUILD   ?= /var/cache/bauchi_jd_gatingbench
+GATING_THREADS  = 4
+GATING_OPEN     = "^ERROR .*: u_jd_engine\.u_cg_engine: enable 1, expected 0$$" "^GATING FAIL$$"
+GATING_SHUT     = "^ERROR .*: g_mem\[2\]\.u_cg: enable 0, expected 1$$" \
+                  "^ERROR .*: write of 0x[0-9a-f]+: g_mem\[2\]\.u_cg passed 0 edges, expected 1$$" "^GATING FAIL$$"
+GATING_TAIL     = "^ERROR .*: u_jd_engine\.u_cg_engine: enable 0, expected 1$$" \
+                  "^ERROR .*: engine gate last open 7 cycles after done, expected 31$$" "^GATING FAIL$$"
+GATING_CAPTURE  = "^ERROR .*: g_mem\[3\]\.u_cg: enable 0, expected 1$$" \
+                  "^ERROR .*: write of 0x[0-9a-f]+: g_mem\[3\]\.u_cg passed 2 edges, expected 3$$" "^GATING FAIL$$"
+
+.PHONY: gating-bench gating-bench-bad
+
+gating_command = $(call sim_run_threads,gating_tb,$(1)/files.f,$(GATING_THREADS))
+
+gating-bench:
+	@tb/gating/run.sh . $(GATING_BUILD)/rtl "$(call gating_command,$(GATING_BUILD)/rtl)"
+
+# gating_fault NAME MESSAGES: the bench on a copy of the RTL with fault NAME fails with every message
+define gating_fault
+	@tb/gating/plant.sh $(1) $(GATING_BUILD)/$(1)
+	@if tb/gating/run.sh $(GATING_BUILD)/$(1) $(GATING_BUILD)/$(1) "$(call gating_command,$(GATING_BUILD)/$(1))" \
+	    > $(GATING_BUILD)/$(1)/check.log 2>&1; then \
+	  cat $(GATING_BUILD)/$(1)/check.log; echo "gating-bench-bad: the bench passed fault $(1)"; exit 1; fi
+	@for message in $(2); do \
+	  grep -qE -- "$$message" $(GATING_BUILD)/$(1)/check.log \
+	    || { tail -20 $(GATING_BUILD)/$(1)/check.log; echo "gating-bench-bad: fault $(1) gave no line $$message"; exit 1; }; \
+	done
+	@grep -m 2 "^ERROR" $(GATING_BUILD)/$(1)/check.log
+	@echo "gating-bench-bad: fault $(1) found"
+endef
+
+gating-bench-bad:
+	$(call gating_fault,open,$(GATING_OPEN))
+	$(call gating_fault,shut,$(GATING_SHUT))
+	$(call gating_fault,tail,$(GATING_TAIL))
+	$(call gating_fault,capture,$(GATING_CAPTURE))
+	@echo "gating-bench-bad: 1 passed, 0 failed (all four planted faults found)"
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
@@ -610,6 +655,8 @@ ci: model-test
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
 	$(MAKE) density-bad
+	$(MAKE) gating-bench
+	$(MAKE) gating-bench-bad
 
 # SUBFRAME POWER
 # Power of one 5 ms subframe by phase (capture, processing, waiting) at the

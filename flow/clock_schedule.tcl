@@ -47,13 +47,49 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# SRAM CLOCK GATES
+# A memory's clock gate drives its wrapper's flops and both clock pins of its
+# macro. The pins hang on the trunk, far ahead of the flops, so each pin gets
+# a copy of its gate there, with the same enable and test enable.
+proc sram_pin_gates {pins} {
+    set gates [dict create]
+    foreach iterm $pins {
+        set gate ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set gate [$other getInst] }
+        }
+        if {$gate eq "" || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+            error "clock schedule: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+        }
+        dict set gates $iterm $gate
+    }
+    return $gates
+}
+
+proc copy_pin_gate {iterm gate input} {
+    set block [ord::get_db_block]
+    set name [$gate getName]_[[$iterm getMTerm] getName]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    lassign [pin_center $iterm] x y
+    $copy setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach term {GATE SCE} { [$copy findITerm $term] connect [[$gate findITerm $term] getNet] }
+    [$copy findITerm CLK] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    $iterm disconnect
+    $iterm connect $output
+}
+
 # SRAM TRUNK
 # From the clock port along the channel between the SRAM rows: inverters at
 # most SRAM_TRUNK_SPAN apart, a group driver between the columns of each SRAM
-# group, and a small tree of the tree builder's from each group driver to its
-# eight pins. Inverters are twice as fast as buffers at the slow corner. The
-# group driver is a buffer where the inverters before it are odd in number.
-proc build_sram_trunk {port_net pins} {
+# group, and a small tree of the tree builder's from each group driver to the
+# gates of its eight pins. Inverters are twice as fast as buffers at the slow
+# corner. The group driver is a buffer where the inverters before it are odd
+# in number.
+proc build_sram_trunk {port_net pins gates} {
     set block [ord::get_db_block]
     set ys {}
     foreach iterm $pins { lappend ys [lindex [pin_center $iterm] 1] }
@@ -110,8 +146,7 @@ proc build_sram_trunk {port_net pins} {
         set driver [new_clock_cell clk_core_sram_$group $cell [dict get $centres $group] $middle_y $net]
         set output [[$driver findITerm [expr {$inverted ? "Y" : "X"}]] getNet]
         foreach iterm [dict get $groups $group] {
-            $iterm disconnect
-            $iterm connect $output
+            copy_pin_gate $iterm [dict get $gates $iterm] $output
         }
         lappend leaves [$output getName]
     }

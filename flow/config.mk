@@ -101,10 +101,10 @@ DPLACE_VARS = SETUP_SLACK_MARGIN
 # CLOCK TREE AND REPAIR
 # Hold is repaired with a margin at the fast corner, since the placement's
 # wire estimate runs ahead of extraction on short scan hops.
-# Setup is repaired to 0.6 ns, so that the lanes' multiplier paths keep
-# release 1.1's slack behind the new tree, whose skew differs from the old
-# one by a few tenths of a nanosecond.
-export CTS_SETUP_MARGIN = 0.6
+# Setup is repaired to 0.8 ns, so that the lanes' multiplier paths keep
+# release 1.2's slack at sign-off. With 0.6 ns, the placement of the gated
+# design left one of them at +0.71 ns on sign-off's extraction.
+export CTS_SETUP_MARGIN = 0.8
 export CTS_HOLD_MARGIN  = 0.1
 # Slew and load are repaired with a margin, which extraction after routing
 # spends: with 10% a net of 1.3 mm still came out at 0.77 ns against the
@@ -117,6 +117,10 @@ export CONTROL_TREE_SLEW = 0.45
 export CTS_LEAF_SLEW        = 0.21
 export CTS_CLUSTER_SIZE     = 40
 export CTS_CLUSTER_DIAMETER = 200
+# Without a bound the tree builder spends skew on timing. Behind the memory
+# gates it left the wrapper flops 0.18 ns early, and flop skew at ss came to
+# 0.37 ns against the 0.30 ns target.
+export CTS_MAX_SKEW         = 0.2
 # SRAM trunk stages and the delay line ahead of the register tree: coarse
 # cell, fine cell, and the shortfall above which the coarse one is used.
 export SRAM_TRUNK_SPAN = 700
@@ -124,7 +128,7 @@ export SRAM_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export DELAY_CELLS     = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4 0.9
 export READ_TIME_AIM   = 8.4
 CTS_VARS = CTS_SETUP_MARGIN CTS_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CONTROL_TREE_SLEW CTS_LEAF_SLEW CTS_CLUSTER_SIZE \
-           CTS_CLUSTER_DIAMETER SRAM_TRUNK_SPAN SRAM_TRUNK_CELL DELAY_CELLS READ_TIME_AIM
+           CTS_CLUSTER_DIAMETER CTS_MAX_SKEW SRAM_TRUNK_SPAN SRAM_TRUNK_CELL DELAY_CELLS READ_TIME_AIM
 
 # ROUTING
 # Capacity kept back on the lower layers for pin access and the router's own
@@ -132,8 +136,11 @@ CTS_VARS = CTS_SETUP_MARGIN CTS_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN CONTROL_TREE_
 # the channel buses and has no supply wires, so none of it is kept back, and
 # met1 keeps a fifth for the cells' pins (rows are about half full).
 export GRT_LAYER_ADJUSTMENTS = met1 0.2 met2 0.3 met3 0 met4 0.05
-export GRT_SETUP_MARGIN      = 0.55
-export GRT_HOLD_MARGIN       = 0.05
+# Repair after global routing keeps nearly the tree stage's setup margin,
+# and a hold margin that leaves sign-off's fast corner above 0.10 ns: with
+# 0.05 ns the AHB inputs came to +0.097 ns.
+export GRT_SETUP_MARGIN      = 0.75
+export GRT_HOLD_MARGIN       = 0.12
 export DIODE_CELL            = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN  = 30
 export ROUTE_SEED            = 1

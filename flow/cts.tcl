@@ -94,17 +94,18 @@ foreach {name root pins} [list reset $reset_root [dict get $reset_trees $reset_r
 # and get a trunk of their own that clocks them well ahead of the flops.
 source flow/clock_schedule.tcl
 set sram_pins [sram_clock_pins]
+set sram_gates [sram_pin_gates $sram_pins]
 foreach iterm $sram_pins { $iterm disconnect }
 
 # CLOCK TREES
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    {*}[tree_slew_option $::env(CTS_LEAF_SLEW)]
+    {*}[tree_slew_option $::env(CTS_LEAF_SLEW)] {*}[tree_skew_option $::env(CTS_MAX_SKEW)]
 
 # SRAM TRUNK
 set port_net [[$block findBTerm clk_core] getNet]
 set register_root [lindex [$port_net getITerms] 0]
-set sram_leaves [build_sram_trunk $port_net $sram_pins]
+set sram_leaves [build_sram_trunk $port_net $sram_pins $sram_gates]
 global_connect
 clock_tree_synthesis -clk_nets $sram_leaves
 puts "clock schedule: [rule_sram_network $port_net CTS_NDR_0] nets from the trunk to the SRAM pins on the tree's rule"

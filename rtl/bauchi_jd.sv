@@ -120,14 +120,18 @@ module bauchi_jd
   mem_req_t          engine_sym1_p1;
 
   // Phases never overlap on a port, so the requests are ORed.
-  assign p0_req[SMP0] = csr_p0_req[SMP0] | capture_smp0_p0;
-  assign p0_req[SMP1] = csr_p0_req[SMP1] | capture_smp1_p0;
-  assign p0_req[RSP0] = csr_p0_req[RSP0] | est_rsp0_p0 | build_rsp0_p0 | engine_rsp0_p0;
-  assign p0_req[RSP1] = csr_p0_req[RSP1] | build_rsp1_p0 | engine_rsp1_p0;
-  assign p0_req[XC0]  = csr_p0_req[XC0] | engine_xc0_p0;
-  assign p0_req[XC1]  = csr_p0_req[XC1] | engine_xc1_p0;
-  assign p0_req[SYM0] = csr_p0_req[SYM0] | engine_sym0_p0;
-  assign p0_req[SYM1] = csr_p0_req[SYM1] | engine_sym1_p0;
+  mem_req_t [7:0] p0_unit_req;
+
+  assign p0_unit_req[SMP0] = capture_smp0_p0;
+  assign p0_unit_req[SMP1] = capture_smp1_p0;
+  assign p0_unit_req[RSP0] = est_rsp0_p0 | build_rsp0_p0 | engine_rsp0_p0;
+  assign p0_unit_req[RSP1] = build_rsp1_p0 | engine_rsp1_p0;
+  assign p0_unit_req[XC0]  = engine_xc0_p0;
+  assign p0_unit_req[XC1]  = engine_xc1_p0;
+  assign p0_unit_req[SYM0] = engine_sym0_p0;
+  assign p0_unit_req[SYM1] = engine_sym1_p0;
+
+  assign p0_req = csr_p0_req | p0_unit_req;
 
   assign p1_req[SMP0] = est_smp0_p1 | engine_smp0_p1;
   assign p1_req[SMP1] = engine_smp1_p1;
@@ -137,16 +141,6 @@ module bauchi_jd
   assign p1_req[XC1]  = engine_xc1_p1;
   assign p1_req[SYM0] = engine_sym0_p1;
   assign p1_req[SYM1] = engine_sym1_p1;
-
-  for (genvar m = 0; m < 8; m++) begin : g_mem
-    sram_512x32 u_sram (
-      .clk      (clk_core),
-      .p0_req   (p0_req[m]),
-      .p0_rdata (p0_rdata[m]),
-      .p1_req   (p1_req[m]),
-      .p1_rdata (p1_rdata[m])
-    );
-  end
 
   // AHB SLAVE AND CLOCK-DOMAIN BRIDGE
   logic        fabric_req_valid;
@@ -257,6 +251,48 @@ module bauchi_jd
     .verdict_status  (verdict_status)
   );
 
+  // MEMORY CLOCK GATES
+  // A memory's clock runs in the cycle of a request and in the two after it, in which the
+  // macro takes the request and the wrapper captures the read data. Any AHB request opens
+  // every gate, because the register file's address decode would reach the gates too late.
+  logic [7:0] mem_request;
+  logic [7:0] mem_wake;
+  logic [7:0] mem_access;   // request one cycle ago
+  logic [7:0] mem_capture;  // request two cycles ago
+  logic [7:0] mem_clk;
+
+  for (genvar m = 0; m < 8; m++) begin : g_wake
+    assign mem_request[m] = p0_req[m].en | p1_req[m].en;
+    assign mem_wake[m]    = core_req_valid | p0_unit_req[m].en | p1_req[m].en;
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mem_access  <= '0;
+      mem_capture <= '0;
+    end else begin
+      mem_access  <= mem_request;
+      mem_capture <= mem_access;
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_mem
+    cg_cell u_cg (
+      .clk     (clk_core),
+      .en      (mem_wake[m] | mem_access[m] | mem_capture[m]),
+      .test_en (scan_en),
+      .gclk    (mem_clk[m])
+    );
+
+    sram_512x32 u_sram (
+      .clk      (mem_clk[m]),
+      .p0_req   (p0_req[m]),
+      .p0_rdata (p0_rdata[m]),
+      .p1_req   (p1_req[m]),
+      .p1_rdata (p1_rdata[m])
+    );
+  end
+
   // SLOT CAPTURE
   slot_capture u_slot_capture (
     .clk           (clk_core),
@@ -328,13 +364,23 @@ module bauchi_jd
 
   // CODE ALLOCATION
   logic alloc_done;
+  logic alloc_busy;
+  logic clk_alloc;
+
+  cg_cell u_cg_alloc (
+    .clk     (clk_core),
+    .en      (test_done | alloc_busy),
+    .test_en (scan_en),
+    .gclk    (clk_alloc)
+  );
 
   code_alloc u_code_alloc (
-    .clk           (clk_core),
+    .clk           (clk_alloc),
     .rst_n         (core_rst_n),
     .start         (test_done),
     .active_shifts (active_shifts),
     .done          (alloc_done),
+    .busy          (alloc_busy),
     .rsp1_p1       (alloc_rsp1_p1),
     .rsp1_p1_rdata (p1_rdata[RSP1]),
     .codes_h0      (codes_h0),

@@ -7,6 +7,7 @@ module code_alloc
   input  logic        start,
   input  logic [15:0] active_shifts,
   output logic        done,
+  output logic        busy,
   output mem_req_t    rsp1_p1,
   input  logic [31:0] rsp1_p1_rdata,
   output logic [15:0] codes_h0,
@@ -58,6 +59,8 @@ module code_alloc
       valid <= {valid[DELAY-2:0], running};
     end
   end
+
+  assign busy = running | (|valid) | done;
 
   // MASK AND COUNT
   logic [15:0] map_word;

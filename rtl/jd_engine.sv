@@ -59,6 +59,38 @@ module jd_engine
   localparam logic [1:0] FORMAT_XC = 2'd0;
   localparam logic [1:0] FORMAT_P2 = 2'd2;
 
+  // ENGINE CLOCK GATE
+  // The gate stays open for 31 cycles after done. The lanes keep their clocks for 14 cycles
+  // after their last request, and their enables must be low before the sequencer stops.
+  logic       engine_run;
+  logic [4:0] engine_tail;
+  logic       engine_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_run  <= 1'b0;
+      engine_tail <= '0;
+    end else begin
+      if (start) begin
+        engine_run <= 1'b1;
+      end else if (done) begin
+        engine_run <= 1'b0;
+      end
+      if (done) begin
+        engine_tail <= 5'd31;
+      end else if (engine_tail != 5'd0) begin
+        engine_tail <= engine_tail - 5'd1;
+      end
+    end
+  end
+
+  cg_cell u_cg_engine (
+    .clk     (clk),
+    .en      (start | engine_run | (engine_tail != 5'd0)),
+    .test_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
   // SEQUENCER
   logic          recip_start;
   logic          recip_hyp;
@@ -119,7 +151,7 @@ module jd_engine
   jd_seq #(
     .NUM_LANES (NL)
   ) u_seq (
-    .clk             (clk),
+    .clk             (engine_clk),
     .rst_n           (rst_n),
     .start           (start),
     .capture_done    (capture_done),
@@ -214,7 +246,7 @@ module jd_engine
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     case (a_src)
       2'd0:    a1_bcast <= rsp0_p1_rdata;
       2'd1:    a1_bcast <= rsp1_p1_rdata;
@@ -306,7 +338,7 @@ module jd_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -314,7 +346,7 @@ module jd_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     out_mem    <= drain_mem;
     out_addr   <= drain_addr;
     out_we     <= drain_we;
@@ -362,7 +394,7 @@ module jd_engine
   mem_req_t drain_xc0;
   mem_req_t drain_xc1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_xc0 <= MEM_IDLE;
       drain_xc1 <= MEM_IDLE;
@@ -383,7 +415,7 @@ module jd_engine
   mem_req_t recip_xc1_p1;
 
   recip u_recip (
-    .clk          (clk),
+    .clk          (engine_clk),
     .rst_n        (rst_n),
     .start        (recip_start),
     .hyp          (recip_hyp),
@@ -407,7 +439,7 @@ module jd_engine
   logic [1:0] beats_sent;
 
   sb_out u_sb_out (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .code_mask (code_mask),
     .reserve   (drain_valid && drain_beat),
