@@ -329,9 +329,26 @@ class Patch:
     def registers(self, netlist, signatures):
         found = {}
         for name, (master, _) in netlist.insts.items():
-            if signatures.kind(name) == "register" and self.cells[master].outputs:
+            if signatures.kind(name) == "register" and self.cells[master].outputs and not self.gate_copy(netlist, signatures, name):
                 found[register_key(name)] = name
         return found
+
+    def gate_copy(self, netlist, signatures, name):
+        """A copy of a clock gate that the layout placed beside an SRAM clock pin. It is named
+        after its gate, takes the same enable and test enable, and follows its gate's changes."""
+        match = re.fullmatch(r"(.+)_clk[01]", name)
+        if not match or match.group(1) not in netlist.insts:
+            return False
+        gate = match.group(1)
+        master, pins = netlist.insts[name]
+        gate_master, gate_pins = netlist.insts[gate]
+        if "dlclkp" not in master or "dlclkp" not in gate_master:
+            return False
+        for pin in ("GATE", "SCE"):
+            if signatures.value(pins[pin]) != signatures.value(gate_pins[pin]):
+                raise SystemExit(f"eco patch: {name} is named as a copy of {gate}, but its {pin} differs")
+        self.copies.setdefault(gate, []).append(name)
+        return True
 
     def distance(self, net, context):
         driver = self.old.driver.get(net)
@@ -495,6 +512,7 @@ class Patch:
         return self.realized[net]
 
     def run(self):
+        self.copies = {}
         self.old_registers = self.registers(self.old, self.old_signatures)
         new_registers = self.registers(self.new, self.new_signatures)
         changed = []
@@ -512,6 +530,7 @@ class Patch:
                 have = self.old_signatures.value(old_pins[pin]) if pin in old_pins else None
                 if need != have:
                     changed.append((old_name, pin, new_pins[pin]))
+                    changed.extend((copy, pin, new_pins[pin]) for copy in self.copies.get(old_name, []))
         removed = sorted(name for key, name in self.old_registers.items() if key not in new_registers)
 
         # new flops first, so that copied logic can read them
@@ -690,7 +709,7 @@ class Patch:
 
     def repeater(self, inst):
         """A buffer or an inverter, which a scan chain may pass through."""
-        return self.old_signatures.kind(inst) == "buffer" or base_type(self.old.insts[inst][0]) == "inv"
+        return self.old_signatures.kind(inst) == "buffer" or base_type(self.old.insts[inst][0]) in ("inv", "bufinv")
 
     def chain_index(self, inst):
         """The scan_in port that a flop's chain starts from."""
