@@ -180,6 +180,38 @@ vssd1 strap centres                y = 51.68 + 54.4 n um (23 straps)
 feed points                        west and east ends of each strap
 ================================== ==============================
 
+Power by phase
+--------------
+
+The tree after release 1.2 (release 1.3, not yet signed off) stops the
+engine's, code_alloc's and each memory's clocks while they have nothing
+to do. Power at tt on its second trial layout, from ``make
+subframe-power`` (run record subframe_power), in mW:
+
+===============================  ========  ==========  =======  ========
+phase                            capture   processing  waiting  subframe
+===============================  ========  ==========  =======  ========
+cycles                           55,232    24,308      330,060  409,600
+release 1.2                      68.19     127.95      60.95    65.90
+release 1.3, trial 2             19.80     96.05       6.66     13.74
+release 1.3, with the allowance  43.80     120.05      30.66    37.74
+===============================  ========  ==========  =======  ========
+
+- While the block waits, the chip keeps both clocks running and ENABLE
+  set. Nothing in the block needs a wake-up: the first sample of a slot
+  is taken in the cycle that smp_sof arrives, as before, and every gate
+  opens in the cycle of its unit's start or request. The slot latency is
+  unchanged (24,308 cycles).
+- AHB accesses are served in every phase, with the latencies of the
+  interface; a memory access opens the memories' clocks for three cycles.
+- After scan shift the block needs a core reset before func mode, as
+  before.
+- The figures are estimates: the SRAM's view is typical only, and the
+  allowance of 3 mW per SRAM that the limits add is not a measured
+  figure. Insertion delays of release 1.3 are those of its sign-off run,
+  still to come; on trial 2 the mean flop arrival at ss is 7.00 ns
+  (release 1.2: 6.41 ns).
+
 Static IR drop
 --------------
 

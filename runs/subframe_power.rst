@@ -115,3 +115,61 @@ subframe average, at least 40% below   39.54 mW        53.94 mW
 
 With the allowance the waiting target is out of reach of any design: the
 allowance alone is 24.0 mW, 28% of the baseline, whatever the SRAMs do.
+
+Gated design, trial layout
+--------------------------
+
+The gated RTL (plan "bauchi_jd power") was laid out twice in a build
+folder of its own before the change landed. Both trials ran sign-off's
+timing and power checks alone (``signoff run --only timing,power``), and
+the second also ``make clock-baseline`` and ``make subframe-power`` on
+that run's extraction. These are trial figures, not sign-off's.
+
+==================================  ===========  ===========  ===========
+figure (revision 0)                 release 1.2  trial 1      trial 2
+==================================  ===========  ===========  ===========
+setup at ss (ns)                    +0.916       +0.705       +0.925
+hold at ff (ns)                     +0.128       +0.097       +0.148
+flop skew at ss (ns)                0.296        0.365        0.283
+shortest read time (ns)             8.93         8.71         8.95
+clock group, workload (mW)          15.71        11.36        12.52
+sign-off power, workload (mW)       110.01       65.17        66.56
+==================================  ===========  ===========  ===========
+
+- Trial 1 used release 1.2's settings. The tree builder spent skew on
+  timing and left the memory wrappers' flops 0.17 to 0.19 ns early, the
+  worst setup path was a lane multiplier path inside one gated branch
+  (data path, not the gates), and the AHB inputs lost hold at ff against
+  the new clk_fabric tree.
+- Trial 2 bounds the register tree's skew at 0.2 ns, repairs setup to
+  0.8 ns at the tree stage and 0.75 ns after global routing, and hold to
+  0.12 ns after global routing (flow/config.mk).
+
+Subframe power of trial 2 (16,384 waiting cycles, as the baseline):
+
+=============================  ========  ==========  =======  ========
+mW                             capture   processing  waiting  subframe
+=============================  ========  ==========  =======  ========
+clock                          7.86      23.46       4.52     6.09
+sequential                     8.58      45.71       2.00     5.48
+combinational                  2.15      19.95       0.00     1.47
+macro                          1.22      6.93        0.15     0.69
+total                          19.80     96.05       6.66     13.74
+total with allowance           43.80     120.05      30.66    37.74
+=============================  ========  ==========  =======  ========
+
+==============================  ============  ==============  ===========
+target                          release 1.2   trial 2         change
+==============================  ============  ==============  ===========
+waiting                         60.95 mW      6.66 mW         -89.1%
+waiting with allowance          84.95 mW      30.66 mW        -63.9%
+subframe average                65.90 mW      13.74 mW        -79.2%
+subframe with allowance         89.90 mW      37.74 mW        -58.0%
+==============================  ============  ==============  ===========
+
+While waiting the memory units fall from 4.94 to 0.025 mW each, the
+engine outside the lanes from 7.18 to 0.04 mW, code_alloc from 1.36 mW to
+nothing and the clock tree from 11.01 to 4.51 mW. What is left is the
+clock tree to the always-on units and the gates (4.5 mW), csr (0.83 mW),
+slot_capture (0.51 mW), cdc_bridge (0.34 mW) and the AHB slave (0.14 mW).
+The slot latency is 24,308 cycles, as before.
