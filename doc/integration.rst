@@ -20,11 +20,16 @@ clk_core    12.207 ns (81.92 MHz)  samples, soft bits, verdict, all eight SRAMs
 clk_fabric  19.23 ns (52 MHz)      the AHB-Lite slave and irq
 =========== ====================== ============================================
 
-- The two clocks are asynchronous, and the chip needs no phase or
-  frequency relation between them. Every crossing inside the block goes
-  through its own request and acknowledge handshake and two-flop
-  synchronizers, so no timed path joins the two clocks at the block
-  boundary. The chip constrains them as asynchronous clock groups.
+- The two clocks are asynchronous and need no phase relation. Every
+  crossing inside the block goes through its own request and acknowledge
+  handshake and two-flop synchronizers, so no timed path joins the two
+  clocks at the block boundary. The chip constrains them as asynchronous
+  clock groups.
+- clk_fabric must not be slower than 16 MHz, because the core's 12-cycle
+  guard after a core reset must outlast two clk_fabric periods. With a
+  slower clk_fabric, a transfer that the slave launches on the stale
+  ready level just after a core reset can be performed instead of
+  ending with ERROR.
 - clk_core is 64 times the chip rate. The slot's latency budget is
   counted in clk_core cycles, so it holds in time only at this frequency.
 - In scan shift both clocks run at 20 MHz (50 ns).
@@ -87,8 +92,10 @@ ahb_* outputs, irq    clk_fabric out       10.6 ns
   hand-off views.
 - irq is a level, already synchronized to clk_fabric.
 - The AHB budget is large because the bus bridge is far from the block.
-  The slave inserts wait states for every transfer (typically 8 to 12
-  clk_fabric cycles), so the bus sees no core timing.
+  Every taken transfer that reaches the core has wait states, typically
+  8 to 12 clk_fabric cycles, so the bus sees no core timing. One that
+  the slave refuses by its address, size or alignment, or because the
+  core is not ready, ends at once with the two-cycle ERROR response.
 
 Clock insertion delay
 ---------------------

@@ -49,7 +49,7 @@ vd_valid            in   1      clk_core    verdict valid, one cycle per verdict
 vd_hyp              in   1      clk_core    hypothesis of the verdict
 vd_pass             in   1      clk_core    CRC passed
 kept_valid          out  1      clk_core    a hypothesis is kept
-kept_hyp            out  1      clk_core    the kept hypothesis
+kept_hyp            out  1      clk_core    the kept hypothesis, else the one kept last
 ==================  ===  =====  ==========  ============================================
 
 Every output is driven from a register. scan_in and scan_out serve only
@@ -64,17 +64,19 @@ read only with smp_valid.
 
 - With CTRL.ENABLE set and no slot in progress, a sample with smp_sof
   starts a slot and is chip 0. The slot is then in progress until its
-  last soft bit has been accepted, or until a core reset.
+  last soft bit has been accepted (with an empty CODE_MASK, until the
+  passes of hypothesis 1 end), or until a core reset.
 - The next 863 valid samples are chips 1 to 863. Samples beyond chip 863
   are ignored.
 - The slot is no longer in progress for a smp_sof in the cycle in which
   the last beat of its hypothesis 1 is transferred, so that smp_sof
   starts the next slot.
-- A sample with smp_sof while a slot is in progress starts nothing and
-  sets FLAGS.SOF_DROPPED. If the slot is still being captured, the sample
-  is taken as its next chip.
-- With CTRL.ENABLE clear, or while a slot is in progress and captured,
-  samples are ignored. Clearing ENABLE does not stop a slot in progress.
+- A sample with smp_sof while a slot is in progress, whatever
+  CTRL.ENABLE, starts nothing and sets FLAGS.SOF_DROPPED. If the slot is
+  still being captured, the sample is taken as its next chip.
+- With CTRL.ENABLE clear and no slot in progress, or while a slot is in
+  progress and captured, samples are ignored. Clearing ENABLE does not
+  stop a slot in progress or its capture.
 - Samples may come in any cycle, at most one per cycle. The latency
   budget holds at the front end's rate of one chip every 64 cycles.
   Faster samples are taken, but the passes then wait for the earlier
@@ -167,14 +169,21 @@ reset.
   ends and cleared when the next slot starts: while it is set the symbol
   memories hold the final estimates of both hypotheses.
 - H0_SENT and H1_SENT show that the hypothesis's last beat has been sent
-  in the current slot. They are cleared when a slot starts.
+  in the current slot. They are cleared when a slot starts. With an
+  empty CODE_MASK they stay clear.
+- KEPT_VALID and KEPT_HYP read kept_valid and kept_hyp. While KEPT_VALID
+  is low, KEPT_HYP (and kept_hyp) holds the hypothesis kept last, 0
+  after a core reset.
 - FLAGS bits are set by their events and cleared by writing 1. An event
   in the same cycle as the write of 1 to its bit leaves the bit set.
 - irq is high while IRQ_EN is set and any FLAGS bit is set. It follows
   the registers through one clk_core flop and two clk_fabric flops.
-- ACTIVE_SHIFTS, ENERGY_MAX and NOISE are written by the shift test,
-  ACTIVE_CODES by the allocation, and VERDICT by accepted verdicts
-  (cleared when a slot starts).
+- ACTIVE_SHIFTS, ENERGY_MAX and NOISE are written by the shift test and
+  ACTIVE_CODES by the allocation. While a slot is in progress, from its
+  chip 495 on, they may read intermediate values. After the slot they
+  hold its results.
+- VERDICT is written by accepted verdicts and cleared when a slot
+  starts.
 - Writes to read-only registers complete with OKAY and change nothing.
 
 Memories
@@ -209,12 +218,14 @@ The slave takes a transfer in the address phase when ahb_hsel,
 ahb_hready and ahb_htrans of NONSEQ or SEQ are all high. IDLE and BUSY
 transfers, and cycles without ahb_hsel, get a zero-wait OKAY.
 
-- Every taken transfer is carried to the clk_core domain, so it has wait
-  states: typically 8 to 12 clk_fabric cycles.
+- Every taken transfer that reaches the core has wait states, typically
+  8 to 12 clk_fabric cycles. One that the slave refuses by its address,
+  size or alignment, or because the core is not ready, ends at once with
+  the two-cycle ERROR response.
 - The transfer ends with a two-cycle ERROR response, with no effect,
   when:
 
-  - the core is in reset or has not yet left it,
+  - the core is in reset or not yet ready after it,
   - the address is not mapped (0x0040 to 0x7FFF and 0xC000 to 0xFFFF),
   - ahb_hsize is 3 or more, or the access is not aligned to its size,
   - a register is accessed with a size other than word,
@@ -258,8 +269,8 @@ rst_fabric_n asserted         the transfer in progress ends without a response. 
 rst_fabric_n released         the slave takes a transfer in the first clk_fabric cycle after
                               the release. It raises no request until it has seen the core's
                               acknowledge low for 12 clk_fabric cycles, so a stale acknowledge
-                              never completes it. That first transfer has about 19 more wait
-                              states than usual.
+                              never completes it. That first transfer has about 10 more wait
+                              states than usual, about 19 in all.
 ============================  ===============================================================
 
 While the core is in reset, the sample port takes no sample, sb_valid

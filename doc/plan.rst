@@ -273,7 +273,8 @@ done pulse:
    hypotheses, then waits for the last chip.
 #. jd_seq runs pass 1 and pass 2 of hypothesis 0, then of hypothesis 1.
    sb_out sends the beats, and the slot ends when the last beat of
-   hypothesis 1 has been accepted.
+   hypothesis 1 has been accepted (with an empty code mask, when the
+   passes of hypothesis 1 end).
 
 Memory ports are shared by OR: a unit drives all request fields of a port
 to zero while it is not using it, and the phases above guarantee that no

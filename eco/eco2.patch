@@ -1,7 +1,7 @@
 diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -144,7 +144,8 @@
+@@ -146,7 +146,8 @@
                                  4 H0_SENT, 5 H1_SENT
  0x0008   FLAGS          W1C     0 SLOT_DONE, 1 SOF_DROPPED, 2 VERDICT_DROPPED
  0x000C   CODE_MASK      RW*     15:0 codes sent to the decoder (0xFFFF)

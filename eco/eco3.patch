@@ -1,7 +1,7 @@
 diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -133,8 +133,9 @@
+@@ -135,8 +135,9 @@
  ------------
  
  Registers are 32 bits wide and are reached by word accesses only. Bits
@@ -13,7 +13,7 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface
  
  =======  =============  ======  ===========================================================
  offset   register       access  fields
-@@ -155,6 +156,7 @@
+@@ -157,6 +158,7 @@
  0x0030   NOISE          RO      26:0 mean window energy N
  0x0034   ACTIVE_CODES   RO      15:0 codes of hypothesis 0, 31:16 codes of hypothesis 1
  0x0038   VERDICT        RO      0 H0_RECEIVED, 1 H0_PASS, 2 H1_RECEIVED, 3 H1_PASS
@@ -21,10 +21,10 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface
  =======  =============  ======  ===========================================================
  
  Reset values are in parentheses. All registers return to them on a core
-@@ -175,7 +177,16 @@
- - ACTIVE_SHIFTS, ENERGY_MAX and NOISE are written by the shift test,
-   ACTIVE_CODES by the allocation, and VERDICT by accepted verdicts
-   (cleared when a slot starts).
+@@ -184,7 +186,16 @@
+   hold its results.
+ - VERDICT is written by accepted verdicts and cleared when a slot
+   starts.
 -- Writes to read-only registers complete with OKAY and change nothing.
 +- Writes to read-only registers (STATUS, ACTIVE_SHIFTS, ENERGY_MAX,
 +  NOISE, ACTIVE_CODES, VERDICT and ID) end with ERROR and change
@@ -39,7 +39,7 @@ diff -ruN -x '*.hex' -x info.txt -x __pycache__ -x .pytest_cache a/doc/interface
  
  Memories
  --------
-@@ -219,7 +230,8 @@
+@@ -230,7 +241,8 @@
    - ahb_hsize is 3 or more, or the access is not aligned to its size,
    - a register is accessed with a size other than word,
    - a memory is accessed while a slot is in progress,

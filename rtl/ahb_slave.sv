@@ -1,4 +1,4 @@
-// AHB-Lite slave that carries each transfer to the core domain with wait states.
+// AHB-Lite slave that refuses bad transfers at once and carries the rest to the core domain.
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
