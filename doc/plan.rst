@@ -359,6 +359,10 @@ pass 2              R0 and R1 entries from xc, then     D(x0_j(n)), D(xp_j(n-1))
   one word per cycle. The sequencer stalls a lane group whose buffers have
   not drained, which is also how sb_ready back-pressure reaches the
   lanes.
+- In pass 2 each lane drains its codes outside CODE_MASK before those in
+  it, so the slot's last beat is also its last write. The engine works
+  from a copy of CODE_MASK taken when it starts, because software may
+  rewrite the register from the cycle after that beat.
 - The lane datapath is an operand register stage, a complex 16 x 16
   multiplier in two pipeline stages and the accumulate stage, where the
   read, add and write of an accumulator entry (37 bits per part) close

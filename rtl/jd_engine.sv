@@ -91,6 +91,19 @@ module jd_engine
     .gclk    (engine_clk)
   );
 
+  // SLOT CONFIGURATION
+  // CODE_MASK is copied when the engine starts. Software may rewrite it from the cycle after the
+  // slot's last beat, while the engine's clock is still running.
+  logic [15:0] slot_mask;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_mask <= 16'hffff;
+    end else if (start) begin
+      slot_mask <= code_mask;
+    end
+  end
+
   // SEQUENCER
   logic          recip_start;
   logic          recip_hyp;
@@ -157,7 +170,7 @@ module jd_engine
     .capture_done    (capture_done),
     .codes_h0        (codes_h0),
     .codes_h1        (codes_h1),
-    .code_mask       (code_mask),
+    .code_mask       (slot_mask),
     .recip_start     (recip_start),
     .recip_hyp       (recip_hyp),
     .recip_codes     (recip_codes),
@@ -441,7 +454,7 @@ module jd_engine
   sb_out u_sb_out (
     .clk       (engine_clk),
     .rst_n     (rst_n),
-    .code_mask (code_mask),
+    .code_mask (slot_mask),
     .reserve   (drain_valid && drain_beat),
     .credit    (beat_credit),
     .in_valid  (out_valid && out_beat),

@@ -1107,6 +1107,9 @@ module jd_seq
   logic [15:0]   job_set;
   logic [15:0]   job_codes;
   logic          lane_work;
+  logic [15:0]   silent_rem;
+  logic [15:0]   item_set;
+  logic [15:0]   item_bit;
   logic [3:0]    item_k;
   logic [15:0]   rem_next;
   logic          item_beat;
@@ -1140,8 +1143,14 @@ module jd_seq
   assign item_column = list[4'(job_group + 5'(drain_l))];
   assign lane_work   = (job_kind == JOB_XC0 || job_kind == JOB_XC1) ?
                        (5'(job_group + 5'(drain_l)) < count) : item_ok;
-  assign item_k      = lowest(drain_rem);
-  assign rem_next    = drain_rem & 16'(drain_rem - 16'd1);
+
+  // A pass 2 job drains the words outside CODE_MASK first, so that the last beat of a slot is
+  // also its last write and nothing of the slot runs after it.
+  assign silent_rem  = (job_kind == JOB_P2) ? (drain_rem & ~code_mask) : 16'd0;
+  assign item_set    = (silent_rem != 16'd0) ? silent_rem : drain_rem;
+  assign item_bit    = item_set & 16'(-item_set);
+  assign item_k      = lowest(item_set);
+  assign rem_next    = drain_rem & ~item_bit;
   assign item_beat   = (job_kind == JOB_P2) && code_mask[item_k];
   assign item_go     = drain_run && lane_work && (drain_rem != 16'd0) && (job_kind != JOB_P2 || beat_credit);
   assign drain_busy  = (job_delay != 9'd0) || drain_run || drain_valid || (drain_pipe != 2'd0);
