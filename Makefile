@@ -623,6 +623,45 @@ gating-bench-bad:
 	$(call gating_fault,capture,$(GATING_CAPTURE))
 	@echo "gating-bench-bad: 1 passed, 0 failed (all four planted faults found)"
 
+# SLOT END TESTBENCH
+# The first cycles after the last beat of a slot, on slots of full16a with one
+# code in CODE_MASK: a symbol memory read, a symbol memory write and a CODE_MASK
+# write that reach the core just after the last beat, the beats of the slots
+# that follow, a smp_sof with the last beat, and no AHB access to a memory in
+# the cycle of a unit's request on its port 0. SLOT_END_SOURCE names another
+# folder whose rtl/ is tested instead of this one's.
+SLOT_END_BUILD   ?= /var/cache/bauchi_jd_slotendbench
+SLOT_END_SOURCE  ?= .
+SLOT_END_THREADS  = 4
+
+.PHONY: slot-end-bench slot-end-bench-bad
+
+slot-end-bench:
+	@tb/slot_end/run.sh $(SLOT_END_SOURCE) $(SLOT_END_BUILD)/rtl \
+	  "$(call sim_run_threads,slot_end_tb,$(SLOT_END_BUILD)/rtl/files.f,$(SLOT_END_THREADS))"
+
+# The bench must fail on a copy of the RTL whose drain serves the codes in
+# ascending order again, with the port 0 collision and the lost write.
+SLOT_END_PLANT    = $(SLOT_END_BUILD)/ascending
+SLOT_END_MESSAGES = "^ERROR .*AHB request and unit request on port 0 in the same cycle$$" \
+                    "^ERROR .*read 0x[0-9a-f]+, expected 0x[0-9a-f]+ under mask" "^SLOT END FAIL$$"
+
+slot-end-bench-bad:
+	@rm -rf $(SLOT_END_PLANT) && mkdir -p $(SLOT_END_PLANT) && cp -r rtl $(SLOT_END_PLANT)/
+	@sed -i 's/^\(  assign silent_rem  = \).*;$$/\116'"'"'d0;/' $(SLOT_END_PLANT)/rtl/jd_seq.sv
+	@grep -q "^  assign silent_rem  = 16'd0;$$" $(SLOT_END_PLANT)/rtl/jd_seq.sv \
+	  || { echo "slot-end-bench-bad: the drain order was not found in jd_seq.sv"; exit 1; }
+	@if tb/slot_end/run.sh $(SLOT_END_PLANT) $(SLOT_END_PLANT)/work \
+	    "$(call sim_run_threads,slot_end_tb,$(SLOT_END_PLANT)/work/files.f,$(SLOT_END_THREADS))" \
+	    > $(SLOT_END_PLANT)/check.log 2>&1; then \
+	  tail -20 $(SLOT_END_PLANT)/check.log; echo "slot-end-bench-bad: the bench passed the ascending drain"; exit 1; fi
+	@for message in $(SLOT_END_MESSAGES); do \
+	  grep -qE -- "$$message" $(SLOT_END_PLANT)/check.log \
+	    || { tail -20 $(SLOT_END_PLANT)/check.log; echo "slot-end-bench-bad: no line $$message"; exit 1; }; \
+	done
+	@grep -m 2 "^ERROR" $(SLOT_END_PLANT)/check.log
+	@echo "slot-end-bench-bad: 1 passed, 0 failed (the ascending drain fails the bench)"
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
@@ -657,6 +696,8 @@ ci: model-test
 	$(MAKE) density-bad
 	$(MAKE) gating-bench
 	$(MAKE) gating-bench-bad
+	$(MAKE) slot-end-bench
+	$(MAKE) slot-end-bench-bad
 
 # SUBFRAME POWER
 # Power of one 5 ms subframe by phase (capture, processing, waiting) at the
