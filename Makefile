@@ -600,12 +600,12 @@ GATING_CAPTURE  = "^ERROR .*: g_mem\[3\]\.u_cg: enable 0, expected 1$$" \
 gating_command = $(call sim_run_threads,gating_tb,$(1)/files.f,$(GATING_THREADS))
 
 gating-bench:
-	@tb/gating/run.sh . $(GATING_BUILD)/rtl "$(call gating_command,$(GATING_BUILD)/rtl)"
+	@tb/top_bench.sh tb/gating/gating_tb.sv . $(GATING_BUILD)/rtl "GATING PASS" "$(call gating_command,$(GATING_BUILD)/rtl)"
 
 # gating_fault NAME MESSAGES: the bench on a copy of the RTL with fault NAME fails with every message
 define gating_fault
 	@tb/gating/plant.sh $(1) $(GATING_BUILD)/$(1)
-	@if tb/gating/run.sh $(GATING_BUILD)/$(1) $(GATING_BUILD)/$(1) "$(call gating_command,$(GATING_BUILD)/$(1))" \
+	@if tb/top_bench.sh tb/gating/gating_tb.sv $(GATING_BUILD)/$(1) $(GATING_BUILD)/$(1) "GATING PASS" "$(call gating_command,$(GATING_BUILD)/$(1))" \
 	    > $(GATING_BUILD)/$(1)/check.log 2>&1; then \
 	  cat $(GATING_BUILD)/$(1)/check.log; echo "gating-bench-bad: the bench passed fault $(1)"; exit 1; fi
 	@for message in $(2); do \
@@ -637,7 +637,7 @@ SLOT_END_THREADS  = 4
 .PHONY: slot-end-bench slot-end-bench-bad
 
 slot-end-bench:
-	@tb/slot_end/run.sh $(SLOT_END_SOURCE) $(SLOT_END_BUILD)/rtl \
+	@tb/top_bench.sh tb/slot_end/slot_end_tb.sv $(SLOT_END_SOURCE) $(SLOT_END_BUILD)/rtl "SLOT END PASS" \
 	  "$(call sim_run_threads,slot_end_tb,$(SLOT_END_BUILD)/rtl/files.f,$(SLOT_END_THREADS))"
 
 # The bench must fail on a copy of the RTL whose drain serves the codes in
@@ -651,7 +651,7 @@ slot-end-bench-bad:
 	@sed -i 's/^\(  assign silent_rem  = \).*;$$/\116'"'"'d0;/' $(SLOT_END_PLANT)/rtl/jd_seq.sv
 	@grep -q "^  assign silent_rem  = 16'd0;$$" $(SLOT_END_PLANT)/rtl/jd_seq.sv \
 	  || { echo "slot-end-bench-bad: the drain order was not found in jd_seq.sv"; exit 1; }
-	@if tb/slot_end/run.sh $(SLOT_END_PLANT) $(SLOT_END_PLANT)/work \
+	@if tb/top_bench.sh tb/slot_end/slot_end_tb.sv $(SLOT_END_PLANT) $(SLOT_END_PLANT)/work "SLOT END PASS" \
 	    "$(call sim_run_threads,slot_end_tb,$(SLOT_END_PLANT)/work/files.f,$(SLOT_END_THREADS))" \
 	    > $(SLOT_END_PLANT)/check.log 2>&1; then \
 	  tail -20 $(SLOT_END_PLANT)/check.log; echo "slot-end-bench-bad: the bench passed the ascending drain"; exit 1; fi
