@@ -21,13 +21,13 @@ module eco3_spares (
   (* tap = "u_cdc_bridge.hold_addr[15]$_DFFE_PP_/Q" *)         input  wire is_memory,
   (* tap_inverted = "u_cdc_bridge.hold_write$_DFFE_PP_/Q" *)   input  wire write_n,
   (* tap = "u_cdc_bridge.c_req_valid$_DFF_PP0_/Q" *)           input  wire valid,
-  (* tap = "_042380_/X" *)                                     input  wire register_write_n,
-  (* tap = "_066733_/Y" *)                                     input  wire memory_access,
-  (* tap = "_065763_/B1" *)                                    input  wire rdata0_before,
-  (* tap = "_065779_/B1" *)                                    input  wire rdata1_before,
-  (* drives = "_065763_/B1" *)                                 output wire rdata0_after,
-  (* drives = "_065779_/B1" *)                                 output wire rdata1_after,
-  (* drives = "_069286_/A2" *)                                 output wire allowed
+  (* tap_inverted = "_038980_/X" *)                            input  wire register_write_n,
+  (* tap = "_056531_/Y" *)                                     input  wire memory_access,
+  (* tap = "_065546_/B1" *)                                    input  wire rdata0_before,
+  (* tap = "_065603_/B1" *)                                    input  wire rdata1_before,
+  (* drives = "_065546_/B1" *)                                 output wire rdata0_after,
+  (* drives = "_065603_/B1" *)                                 output wire rdata1_after,
+  (* drives = "_069048_/A2" *)                                 output wire allowed
 );
 
   wire index2;
@@ -45,9 +45,10 @@ module eco3_spares (
 
   // ID READ VALUE
   // The old read value of index 15 is zero, so REVISION = 3 is ORed into bits
-  // 1:0 of a register read there. Bit k's D input is a NAND of AOI21 gates
-  // whose B1 input (an AO22 nearby) enters it as an OR term: _065763_ for bit
-  // 0 and _065779_ for bit 1. The OAI21 is a NOR with B1 tied high.
+  // 1:0 of a register read there. Bit 0's D input is a NAND4 whose first
+  // term is an AOI21 (_065546_), and bit 1's is an O2111AI whose D1 term is
+  // an AOI31 (_065603_). The B1 input of each AOI enters the bit as an OR
+  // term. The OAI21 is a NOR with B1 tied high.
   // Index bit 2 has no strong true net near the spares, so it is taken
   // inverted and inverted again here for both of its loads.
   sky130_fd_sc_hd__inv_2 u_index2 (.A(index2_n), .Y(index2));
@@ -62,8 +63,8 @@ module eco3_spares (
   // REFUSAL
   // rsp_error's D gate is an OAI21 of ~valid, ~refuse and the hold term, so
   // its ~refuse input takes revision 3's. A memory access is refused while
-  // busy, that is unless the old memory access (_066733_) is on. A register
-  // write is refused where the old register write (~_042380_) is off, or for
+  // busy, that is unless the old memory access (_056531_) is on. A register
+  // write is refused where the old register write (_038980_) is off, or for
   // indices 10 to 15 and 1.
   sky130_fd_sc_hd__nor2_2 u_index21_zero (.A(index1), .B(index2), .Y(index21_zero));
   sky130_fd_sc_hd__nand2_2 u_status_n (.A(index21_zero), .B(index0), .Y(status_n));

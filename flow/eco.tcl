@@ -60,7 +60,7 @@ puts "eco: [llength $eco_disconnect] pins rewired, [llength $eco_remove] cells r
 # PLACEMENT OF THE NEW CELLS
 # Every cell of the start is locked, so that legalization moves only the new
 # ones, and each new cell next to a cell whose NPC it would break is padded.
-proc legalize_new {} {
+proc lock_start {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
@@ -68,6 +68,10 @@ proc legalize_new {} {
             lappend locked $inst
         }
     }
+    return $locked
+}
+proc legalize_new {} {
+    set locked [lock_start]
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
@@ -107,12 +111,16 @@ proc repair_new {} {
             lappend kept $net
         }
     }
+    # The start is locked during the repairs too, because a buffer that
+    # repair_design places beside a start cell can push that cell aside.
+    set locked [lock_start]
     with_control_nets_live {
         repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     }
     repair_timing -setup -skip_remap -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-    legalize_new
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     foreach object $kept { $object setDoNotTouch 0 }
 }
 
