@@ -13,36 +13,50 @@ gds = "build/bauchi_jd/eco2/final/bauchi_jd.gds"
 start = "build/bauchi_jd/final/bauchi_jd.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
+    "_036110_",
+    "_036113_",
+    "_036114_",
+    "_036116_",
+    "_036117_",
+    "_036119_",
+    "_036120_",
+    "_036121_",
+    "_036122_",
+    "_036123_",
+    "_036124_",
+    "_036128_",
+    "_036129_",
+    "_036132_",
+    "_036134_",
+    "_036135_",
+    "_036144_",
+    "_036145_",
+    "_036146_",
+    "_036147_",
+    "_036148_",
+    "_036149_",
+    "_036150_",
+    "_036151_",
+    "_036152_",
+    "_036153_",
+    "_036154_",
+    "_036155_",
+    "_036156_",
+    "_036157_",
     "_036159_",
-    "_036164_",
-    "_036171_",
-    "_036174_",
-    "_036175_",
-    "_036176_",
-    "_036177_",
-    "_036181_",
-    "_036182_",
-    "_036185_",
-    "_036186_",
-    "_036188_",
-    "_036189_",
-    "_036202_",
-    "_036205_",
-    "_036206_",
-    "_036207_",
-    "_036208_",
-    "_036209_",
-    "_036210_",
-    "_036211_",
-    "_036212_",
-    "_036214_",
-    "_036215_",
-    "_036216_",
-    "_066488_",
-    "_066489_",
-    "rebuffer14092",
-    "rebuffer14516",
-    "rebuffer14517",
+    "_036161_",
+    "_066242_",
+    "_066243_",
+    "_066244_",
+    "_066245_",
+    "rebuffer14276",
+    "rebuffer14515",
+    "rebuffer14519",
+    "rebuffer17309",
+    "rebuffer21478",
+    "rebuffer24111",
+    "rebuffer24130",
+    "rebuffer24131",
     "u_csr.cfg_peak_range*",
 ]
 reason = "ECO 1 replaces the soft-bit quantizers and ECO 2 the active-shift decision, whose old gates lost every load, and ECO 2 adds the three PEAK_RANGE flops"
