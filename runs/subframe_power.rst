@@ -173,3 +173,38 @@ nothing and the clock tree from 11.01 to 4.51 mW. What is left is the
 clock tree to the always-on units and the gates (4.5 mW), csr (0.83 mW),
 slot_capture (0.51 mW), cdc_bridge (0.34 mW) and the AHB slave (0.14 mW).
 The slot latency is 24,308 cycles, as before.
+
+Signed-off layout, run signoff_7
+--------------------------------
+
+``make subframe-power SUBFRAME_NAME=signoff_7`` on revision 0 of run
+signoff_7, which also carries the mended drain of the slot end (run
+record rtl_freeze), with sign-off's tt SPEF of that run. The phase
+boundaries are those of the baseline, and the slot latency is 24,308
+cycles.
+
+=============================  ========  ==========  =======  ========
+mW                             capture   processing  waiting  subframe
+=============================  ========  ==========  =======  ========
+clock                          7.41      23.12       4.03     5.62
+sequential                     8.60      45.79       1.99     5.48
+combinational                  2.09      19.43       0.00     1.44
+macro                          1.22      6.93        0.15     0.69
+total                          19.31     95.27       6.17     13.23
+total with allowance           43.31     119.27      30.17    37.23
+=============================  ========  ==========  =======  ========
+
+==============================  ============  ==============  ===========
+target                          release 1.2   signoff_7       change
+==============================  ============  ==============  ===========
+waiting                         60.95 mW      6.17 mW         -89.9%
+waiting with allowance          84.95 mW      30.17 mW        -64.5%
+subframe average                65.90 mW      13.23 mW        -79.9%
+subframe with allowance         89.90 mW      37.23 mW        -58.6%
+sign-off's workload power       110.01 mW     65.98 mW        -40.0%
+==============================  ============  ==============  ===========
+
+The waiting target with the allowance stays out of reach, as above. The
+clock tree takes 4.02 mW of the waiting phase, csr 0.83 mW, slot_capture
+0.51 mW, cdc_bridge 0.34 mW and the AHB slave 0.14 mW. Each memory unit
+takes 0.025 mW and the engine outside its lanes 0.04 mW.
