@@ -217,8 +217,16 @@ track for two nets. The gates that drive the response registers in
 revision 0 are of the smallest sizes and stand 70 to 230 um from the
 spares, too weak for a wire there and back. The read data bits therefore
 join at an OR term of their read multiplexers that is formed near the
-spares, and the refusal is rebuilt from the old register write (an OR4B
-of size 4) and memory access (buffered) rather than from the old refusal.
+spares, and the refusal is rebuilt from the old register write and memory
+access rather than from the old refusal.
+
+The taps name instance pins of revision 0's netlist, so a new synthesis of
+revision 0 renames them. ``python3 eco/eco3_taps.py NETLIST LIBERTY``
+evaluates every net of the routed netlist over random values of the
+request fields and lists the nets that carry the register write, the
+memory access and the refusal, in either polarity, and the input terms of
+the response registers' D gates. The taps of ``eco/eco3_spares.v`` are
+chosen from that list.
 
 ``signoff/bauchi_jd_eco3.toml`` holds the base layers of revision 0
 (the same cells in the same places, fill included), the clock trees, pins,

@@ -190,18 +190,18 @@ feed points                        west and east ends of each strap
 Power by phase
 --------------
 
-The tree after release 1.2 (release 1.3, not yet signed off) stops the
-engine's, code_alloc's and each memory's clocks while they have nothing
-to do. Power at tt on its second trial layout, from ``make
-subframe-power`` (run record subframe_power), in mW:
+The tree after release 1.2 (release 1.3, signed off in run signoff_7 but
+not yet released) stops the engine's, code_alloc's and each memory's
+clocks while they have nothing to do. Power at tt of its revision 0,
+from ``make subframe-power`` (run record subframe_power), in mW:
 
 ===============================  ========  ==========  =======  ========
 phase                            capture   processing  waiting  subframe
 ===============================  ========  ==========  =======  ========
 cycles                           55,232    24,308      330,060  409,600
 release 1.2                      68.19     127.95      60.95    65.90
-release 1.3, trial 2             19.80     96.05       6.66     13.74
-release 1.3, with the allowance  43.80     120.05      30.66    37.74
+release 1.3                      19.31     95.27       6.17     13.23
+release 1.3, with the allowance  43.31     119.27      30.17    37.23
 ===============================  ========  ==========  =======  ========
 
 - While the block waits, the chip keeps both clocks running and ENABLE
@@ -215,9 +215,12 @@ release 1.3, with the allowance  43.80     120.05      30.66    37.74
   before.
 - The figures are estimates: the SRAM's view is typical only, and the
   allowance of 3 mW per SRAM that the limits add is not a measured
-  figure. Insertion delays of release 1.3 are those of its sign-off run,
-  still to come; on trial 2 the mean flop arrival at ss is 7.00 ns
-  (release 1.2: 6.41 ns).
+  figure.
+- In release 1.3 the flops' clock arrives at 6.393 to 7.075 ns at ss
+  (mean 6.798), 3.549 to 3.895 ns at tt (mean 3.757) and 2.325 to 2.539
+  ns at ff (mean 2.453), and clk_fabric's at 1.342, 0.771 and 0.522 ns
+  (means), from ``make clock-baseline`` on run signoff_7's extraction.
+  The SRAM clock pins lead the flops' mean by 4.0 to 5.0 ns at ss.
 
 Static IR drop
 --------------
