@@ -330,3 +330,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.821, 0.821, 0.823, 0.821 (placed cells)
      - 46.05% starting (floorplan check)
+   * - signoff_7 (signoff_7.rst)
+     - 2026-12-24
+     - revision 0 laid out anew with the slot-end mend, revisions 1 to 3 built on it; sign-off with --record: SIGNOFF PASS for all four, own checks pass; eco-equiv of revision 1 inconclusive
+     - +0.846 (rev. 0), +0.543 (rev. 1), +0.378 (rev. 2), +0.846 (rev. 3)
+     - +4.567 (sign-off's report, all four)
+     - +0.160 (ff, all four)
+     - 0
+     - 0 (kit's deck and router)
+     - 0.844, 0.845, 0.847, 0.844 (placed cells)
+     - 46.05% starting (floorplan check)
