@@ -97,11 +97,14 @@ patch is found by function instead:
   from the netlist, with the brackets of an escaped name escaped, so that
   parasitics written from the layout name them as the netlist does.
 
-Equal signatures are a hint only. Each revision's routed netlist is
-proved equal to its patched RTL by ``make eco-equiv`` (with scan_en held
-at 0), and the sign-off command proves it against the revision's
-synthesis (check equiv) and against the RTL (check rtl, which leaves 422
-of about 41,500 compare points to 20,000 random cycles).
+Equal signatures are a hint only. In run signoff_7 the sign-off command
+proved each revision's routed netlist equal to its synthesized netlist
+(check equiv), and compared that with the patched RTL with scan_en at 0
+(check rtl), proving all but 474 of about 41,900 compare points and
+leaving those to 64 random runs of 20,000 cycles. No revision has a full
+proof of its routed netlist against its patched RTL: ``make eco-equiv``
+gave no verdict on revision 1 and has not been run on revisions 2 and 3,
+and that requirement stays open in ``signoff/pending`` (row eco_equiv).
 
 Applying it to the routed database
 ----------------------------------
