@@ -662,6 +662,53 @@ slot-end-bench-bad:
 	@grep -m 2 "^ERROR" $(SLOT_END_PLANT)/check.log
 	@echo "slot-end-bench-bad: 1 passed, 0 failed (the ascending drain fails the bench)"
 
+# RESETS IN THE RECIPROCAL PHASE
+# recip_reset_tb resets the core at every cycle of one divider step in the
+# reciprocals of hypothesis 0 (+hyp=0) and of hypothesis 1 (+hyp=1), and after
+# each reset writes and reads back two words of every memory. The sign-off
+# command runs it as an extra bench in its coverage and mutants checks;
+# recip-reset-bench runs it here. It must fail on copies of the RTL in which
+# the divider's write request to xc0 or xc1 has lost its reset: the request
+# then stays on port 0 of that memory while the engine's clock is stopped and
+# turns the AHB accesses into other writes. recip-reset-spans measures where
+# the resets fall against the reciprocal writes (run record reciprocal_resets).
+RECIP_RESET_BUILD ?= /var/cache/bauchi_jd_recipreset
+
+.PHONY: recip-reset-bench recip-reset-bench-bad recip-reset-spans
+
+recip-reset-bench:
+	@tb/recip_reset/run.sh . $(RECIP_RESET_BUILD)/rtl
+
+recip-reset-spans:
+	@tb/recip_reset/run.sh . $(RECIP_RESET_BUILD)/spans tb/recip_reset/spans.sv
+	@python3 tb/recip_reset/spans.py $(RECIP_RESET_BUILD)/spans
+
+# recip_reset_fault PORT MEMORY HYPOTHESIS: on a copy of the RTL whose divider
+# request PORT keeps no reset, run +hyp=HYPOTHESIS fails on a read-back of
+# memory MEMORY and the other run passes
+define recip_reset_fault
+	@rm -rf $(RECIP_RESET_BUILD)/$(1) && mkdir -p $(RECIP_RESET_BUILD)/$(1) && cp -r rtl $(RECIP_RESET_BUILD)/$(1)/
+	@sed -i 's/^      $(1)     <= MEM_IDLE;$$/      ;/' $(RECIP_RESET_BUILD)/$(1)/rtl/recip.sv
+	@if grep -q "^      $(1)     <= MEM_IDLE;$$" $(RECIP_RESET_BUILD)/$(1)/rtl/recip.sv \
+	    || [ "$$(diff rtl/recip.sv $(RECIP_RESET_BUILD)/$(1)/rtl/recip.sv | grep -c '^>')" != 1 ]; then \
+	  echo "recip-reset-bench-bad: the reset of $(1) was not found in recip.sv"; exit 1; fi
+	@if tb/recip_reset/run.sh $(RECIP_RESET_BUILD)/$(1) $(RECIP_RESET_BUILD)/$(1)/work > $(RECIP_RESET_BUILD)/$(1)/check.log 2>&1; then \
+	  cat $(RECIP_RESET_BUILD)/$(1)/check.log; echo "recip-reset-bench-bad: the bench passed $(1) without its reset"; exit 1; fi
+	@grep -qx "recip_reset_tb +hyp=$(3): BENCH FAIL, log .*" $(RECIP_RESET_BUILD)/$(1)/check.log \
+	  && grep -qx "recip_reset_tb +hyp=$$((1 - $(3))): BENCH PASS, log .*" $(RECIP_RESET_BUILD)/$(1)/check.log \
+	  && grep -qE "^ERROR .*: memory $(2) word [0-9]+: read 0x[0-9a-f]+, expected 0x[0-9a-f]+, after a core reset [0-9]+ cycles after smp_sof in the reciprocals of hypothesis $(3)$$" \
+	       $(RECIP_RESET_BUILD)/$(1)/work/hyp$(3).log \
+	  || { cat $(RECIP_RESET_BUILD)/$(1)/check.log; tail -5 $(RECIP_RESET_BUILD)/$(1)/work/hyp$(3).log; \
+	       echo "recip-reset-bench-bad: $(1) without its reset did not fail +hyp=$(3) alone on a read-back of memory $(2)"; exit 1; }
+	@grep -m 2 "^ERROR" $(RECIP_RESET_BUILD)/$(1)/work/hyp$(3).log
+	@echo "recip-reset-bench-bad: $(1) without its reset found"
+endef
+
+recip-reset-bench-bad:
+	$(call recip_reset_fault,xc0_p0,4,0)
+	$(call recip_reset_fault,xc1_p0,5,1)
+	@echo "recip-reset-bench-bad: 1 passed, 0 failed (both lost resets fail their run)"
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through
 # global placement with its checks, and the floorplan check's planted fault.
@@ -698,6 +745,7 @@ ci: model-test
 	$(MAKE) gating-bench-bad
 	$(MAKE) slot-end-bench
 	$(MAKE) slot-end-bench-bad
+	$(MAKE) recip-reset-bench-bad
 
 # SUBFRAME POWER
 # Power of one 5 ms subframe by phase (capture, processing, waiting) at the
