@@ -340,3 +340,13 @@ SRAMs. Each run's record is the .rst file named in the first column.
      - 0 (kit's deck and router)
      - 0.844, 0.845, 0.847, 0.844 (placed cells)
      - 46.05% starting (floorplan check)
+   * - reciprocal_resets (reciprocal_resets.rst)
+     - 2026-12-25
+     - bench of core resets in the reciprocal phase: both runs pass on the RTL of revisions 0 to 3 and each fails on its planted lost reset; the sign-off command's lock, design, bench, coverage and mutants checks pass with it as an extra bench
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not run
+     - not a layout run
+     - not a layout run
