@@ -47,62 +47,32 @@ module recip_reset_tb;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
   wire         irq;
+  logic        scan_en      = 1'b0;
+  logic        test_mode    = 1'b0;
+  logic [7:0]  scan_in      = '0;
   wire  [7:0]  scan_out;
   logic        smp_valid    = 1'b0;
   logic        smp_sof      = 1'b0;
   logic [11:0] smp_i        = '0;
   logic [11:0] smp_q        = '0;
   wire         sb_valid;
+  logic        sb_ready     = 1'b1;
   wire         sb_hyp;
   wire  [3:0]  sb_code;
   wire  [5:0]  sb_sym;
   wire  [5:0]  sb_soft_i;
   wire  [5:0]  sb_soft_q;
   wire         sb_last;
+  logic        vd_valid     = 1'b0;
+  logic        vd_hyp       = 1'b0;
+  logic        vd_pass      = 1'b0;
   wire         kept_valid;
   wire         kept_hyp;
 
   // Single slave on the bus, so the bus's HREADY is the slave's own HREADYOUT.
   assign ahb_hready = ahb_hreadyout;
 
-  bauchi_jd dut (
-    .clk_core      (clk_core),
-    .clk_fabric    (clk_fabric),
-    .rst_core_n    (rst_core_n),
-    .rst_fabric_n  (rst_fabric_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .irq           (irq),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (8'h00),
-    .scan_out      (scan_out),
-    .smp_valid     (smp_valid),
-    .smp_sof       (smp_sof),
-    .smp_i         (smp_i),
-    .smp_q         (smp_q),
-    .sb_valid      (sb_valid),
-    .sb_ready      (1'b1),
-    .sb_hyp        (sb_hyp),
-    .sb_code       (sb_code),
-    .sb_sym        (sb_sym),
-    .sb_soft_i     (sb_soft_i),
-    .sb_soft_q     (sb_soft_q),
-    .sb_last       (sb_last),
-    .vd_valid      (1'b0),
-    .vd_hyp        (1'b0),
-    .vd_pass       (1'b0),
-    .kept_valid    (kept_valid),
-    .kept_hyp      (kept_hyp)
-  );
+  bauchi_jd dut (.*);
 
   // RUN STATE
   int          errors         = 0;
