@@ -67,7 +67,8 @@ access uses, and only read.
 The same two faults were planted by hand in copies of the patched RTL of
 revisions 1, 2 and 3 (the source folders that ``make eco1``, ``eco2`` and
 ``eco3`` build), and each revision's own copy of the bench and cases ran on
-them: each fault failed its own run alone, and the unchanged RTL of each
+them: each fault failed its own run alone, at the same reset as on
+revision 0 (6,966 for xc0, 10,460 for xc1), and the unchanged RTL of each
 revision passed both runs.
 
 Sign-off checks
